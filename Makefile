@@ -1,0 +1,20 @@
+# Glasgow-PSB build
+
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+
+# tool bindings, then each area's targets
+include $(sort $(wildcard tools/*.mk))
+-include tb/tb.mk
+-include model/model.mk
+-include flow/flow.mk
+
+help:
+	@echo "make test       CI checks (see README)"
+	@echo "make sim        testbench runs in the simulator"
+	@echo "make model      protocol models (outside CI)"
+	@echo "make place      synthesis to global placement, both levels"
+	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
+
+.PHONY: help

@@ -1,0 +1,61 @@
+# Stash slice, hardened partition
+include = "signoff/psb_slice.limits.toml"
+design = "designs/psb_slice.json"
+patience = 3
+
+[files]
+synth = "build/psb_slice/synth/psb_slice.v"
+def = "build/psb_slice/final/psb_slice.def"
+gds = "build/psb_slice/final/psb_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/psb_slice.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psb_slice.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# slice port budgets, derived from the floorplan distances in the plan
+[[timing.port]]
+name = ["ld_*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["psh_*", "snp_*", "rsp_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["rsp_*", "dsc_*", "evt_*", "psh_slot_free", "psh_entry_free"]
+modes = ["func"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
