@@ -1,0 +1,157 @@
+=========================
+Glasgow-PSB design review
+=========================
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. Rows R1 to
+R11 are the faults they showed, and rows S1 to S5 the cases of a second review
+of the plan. Every fix is in the specification. A test or run marked planned
+has not run yet. Bench runs are ``workload``, ``evict``, ``resets``, ``collide_a``,
+``collide_b`` and ``random``, and the protocol models are ``msg`` and ``pipe``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 34 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - Mesh out moves one flit a cycle. Once the stash is full, each push to a
+       new line needs two writeback flits and a credit flit, so such pushes run
+       at one every three cycles (19.2 GB/s).
+     - The sustained workload overwrites lines in place, credits are merged
+       per producer, and the new-line rate is stated.
+     - ``workload`` (push rate, mesh-out share), ``evict`` (new-line rate),
+       planned
+   * - R2
+     - high
+     - A push waits in a queue while a later snoop or refill notice of the same
+       line passes it, so the stash and the directory or L2 both end up with
+       the line.
+     - One in-order channel per slice, and a push is sent only against a free
+       entry, which it takes on arrival.
+     - ``collide_a``, ``msg``, planned
+   * - R3
+     - high
+     - Pushes wait for victim entries while snoops that match them take the
+       reserved entries, and nothing can complete.
+     - A matching snoop or refill notice flags the push entry and takes none.
+       Victims have their own entries.
+     - ``msg``, ``collide_a``, planned
+   * - R4
+     - high
+     - A snoop or refill notice of a line waiting as a victim misses
+       everywhere, and the directory serves stale memory.
+     - Snoops, refill notices and loads match victim entries. An unstarted
+       writeback is dropped and its data answers.
+     - ``collide_b``, ``msg``, planned
+   * - R5
+     - high
+     - One slice answers two snoops out of order, and a gather that pairs
+       answers in order sends one snoop's data as the other's response.
+     - Snoop numbers travel with each snoop and answer, and the gather keeps a
+       row per snoop.
+     - ``collide_b``, planned
+   * - R6
+     - high
+     - A reset of one domain leaves the ring FIFOs' pointers out of step, so
+       stale register writes replay or the ring stops.
+     - Each reset clears both FIFOs on both sides, the node answers error
+       during core reset, and a message cut by ring reset is dropped.
+     - ``resets``, planned
+   * - R7
+     - medium
+     - Loads every cycle take every SRAM cycle, so pushes never look up and
+       mesh in stops.
+     - Other accesses wait at most 8 cycles, and ``ld_ready`` falls at least
+       every other cycle while one waits.
+     - ``collide_a``, planned
+   * - R8
+     - medium
+     - With one counter per producer, a consumer that stops popping holds every
+       credit, or a 129th push blocks its slice.
+     - Counters per producer and consumer, limits summing to 128 per consumer,
+       and a push beyond its credit is dropped and counted.
+     - ``random`` (a stalled consumer and pushes beyond credit), planned
+   * - R9
+     - medium
+     - The area estimate took 0.16 um2 a cell, and the slice came out 58.9%
+       full with its SRAMs too tall for the north half.
+     - Area is counted from flops and other cells. With the victim buffers
+       counted too, the slice is 136 x 175 um and the die 594 x 237 um.
+     - first floorplan run's utilization, held to 54% in CI, planned
+   * - R10
+     - medium
+     - ``PENDING_ENTRIES`` set from the synthesis count lands about 13% over
+       116,000 cells as placed.
+     - It is set from the count after the first placement with its repair,
+       and later growth is reported apart.
+     - first placed run's cells per level, planned
+   * - R11
+     - medium
+     - Loads refresh a line's age, so lines pushed but not yet read are evicted
+       first.
+     - A loaded flag per line. Victims come from invalid ways, then loaded
+       ways, then by age.
+     - ``evict``, planned
+   * - S1
+     - high
+     - A line waits as a victim while mesh out is stalled and is pushed again.
+       A snoop then returns the old data from the victim while the new data
+       stays in the stash.
+     - A push cancels an unsent writeback of its line. If sending has begun,
+       its write waits for the writeback's second beat. Snoops answer from the
+       newest copy.
+     - ``collide_b``, ``msg``, ``pipe``, planned
+   * - S2
+     - high
+     - Port budgets count from the block's 500 ps clock, but the cluster
+       balances to 600 ps, so a mesh input path of 500 ps passes sign-off and
+       fails in the cluster by 77 ps, and short outputs fail hold.
+     - Flat timing also checks every ``core_clk`` port against an external
+       clock with 600 ps insertion.
+     - flat-timing script, not built yet, planned
+   * - S3
+     - high
+     - A push of a new line waits for a victim entry while younger pushes to
+       its set's four lines pin every way, and the slice hangs.
+     - A push pins its way at its own lookup, lookups keep arrival order, and
+       victims come from ways that no looked-up entry pins.
+     - ``collide_b``, ``pipe``, planned
+   * - S4
+     - high
+     - A snoop meets a writeback with one flit sent. Dropping it leaves half a
+       packet on the mesh, and missing it lets the miss pass the writeback.
+     - A begun writeback always finishes, the snoop answers miss behind it,
+       and the gather keeps each slice's order.
+     - ``collide_b``, ``pipe``, planned
+   * - S5
+     - high
+     - A core reset alone clears the ring FIFOs under a register request
+       already taken, and the requester never gets an answer.
+     - The ring side keeps unanswered tags in ``ring_clk`` flops and answers
+       requests lost to a core reset with error.
+     - ``resets``, planned
+
+Suspected and not shown
+=======================
+
+- The top's 2.2% IR share if the grid were fed from single points. The top's
+  static IR run with bump-sized sources at a regular pitch settles it.
+- M4 and M6 tracks in the south strip beside a descriptor SRAM, counted at 77%
+  in use before straps. The first global route of the top settles it.
+- Slice hold buffers near the 10% ceiling. The hold buffer area of the slice's
+  first routed run settles it.
+- A push whose second flit never arrives holding an entry. The ingress now
+  holds a first flit until its pair arrives, and ``random`` sends lone first
+  flits to show it.
+- Scan state left in the reset synchronizers when ``test_mode`` falls. The
+  four-state simulation, leaving ``shift`` with both resets asserted, settles
+  it.
+- Deadlock if the mesh does not keep responses in their own class. The
+  integration notes require it, and ``msg`` checks deadlock with mesh out
+  draining on its own.

@@ -1,0 +1,613 @@
+=========================
+Glasgow-PSB specification
+=========================
+
+Glasgow-PSB is the push buffer and stash queue of one four-core cluster of the
+64-core network processor. A producer core anywhere on the mesh pushes a 64-byte
+line to a named consumer core of the cluster instead of writing it back to that
+consumer's L2. The block writes the line into the consumer's stash slice, posts a
+64-bit descriptor in the consumer's descriptor ring, and answers the consumer's
+loads from the stash. The chip carries sixteen instances, one per cluster.
+
+The design is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C).
+It has two levels. The top, ``psb_top``, holds the mesh interface, the descriptor
+rings and the register ring node. The stash slice, ``psb_slice``, is a hardened
+partition placed four times as ``u_slice0`` to ``u_slice3``, each under its
+consumer core. What you see at the ports and registers, including the outcome
+wherever requests meet, is given in the Glasgow-PSB interface specification.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Level
+     - Unit
+     - Job
+   * - top
+     - ``psb_mesh_ingress``
+     - Mesh input register, header decode, beat pairing, and the credit counters
+       of every producer and consumer.
+   * - top
+     - ``psb_push_dist``
+     - Numbers snoops and orders them with mesh in, sends pushes and refill
+       notices to one slice and snoops to all four, with a register stage under
+       each slice pair.
+   * - top
+     - ``psb_egress_gather``
+     - Merges slice responses, victims and credit returns onto mesh out without
+       bubbles, with one row per snoop in flight.
+   * - top
+     - ``psb_desc_ring`` (4)
+     - One ring controller around its 128x64 SRAM.
+   * - top
+     - ``psb_pop_buffer`` (4)
+     - Four-entry descriptor prefetch buffer in the north strip above its slice.
+   * - top
+     - ``psb_ring_node``
+     - 16-bit register ring node in ``ring_clk``, two bisynchronous FIFOs, and
+       the registers in ``core_clk``.
+   * - slice
+     - ``psb_slice_ingress``
+     - The in-order channel of pushes, refill notices and snoops, and credit
+       returns to the top.
+   * - slice
+     - ``psb_pending_table``
+     - ``PENDING_ENTRIES`` push entries and ``VICTIM_ENTRIES`` victim entries,
+       each with a line address, state and a 512-bit line buffer.
+   * - slice
+     - ``psb_tag_array``, ``psb_data_array``
+     - Four tag SRAMs, four data SRAMs, and the valid, loaded and replacement
+       flops.
+   * - slice
+     - ``psb_load_pipe``
+     - The five-cycle load pipeline.
+   * - slice
+     - ``psb_sram_arbiter``
+     - Grants the data and tag SRAMs each cycle, loads first.
+   * - slice
+     - ``psb_slice_egress``
+     - Responses, victims and descriptor posts toward the top.
+
+SRAMs, clock gates and synchronizers sit behind the ``psb_sram_256x128``,
+``psb_sram_64x28``, ``psb_regfile_128x64``, ``psb_clock_gate`` and ``psb_sync``
+wrappers. Each line buffer has its own clock gate.
+
+Operation
+=========
+
+A push arrives on mesh in as two 256-bit flits. The ingress holds the first flit
+until the second arrives, checks the credit of the producer and consumer, and
+hands the pair to the distributor. The distributor sends it to the consumer's
+slice over that slice's in-order channel, and only against a credit for a free
+push entry, so a push takes its entry on arrival and never waits outside the
+table. The slice collects both flits in the entry's line buffer and writes the
+whole line to its four data SRAMs in one cycle. Only then does it post the
+descriptor, which the ring controller writes into the consumer's ring. The
+consumer pops descriptors from the four-entry buffer above its slice, and each
+pop returns one credit to the producer in a CREDIT flit on mesh out.
+
+Each slice is 4-way with 64 sets, 256 lines in all. The data SRAMs use a
+way-rotated layout. Chunk k of way w sits in data SRAM (k + w) mod 4 at index
+{set, w}, so a load reads chunk k of all four ways in one cycle, and a push or a
+snoop moves a whole line in one cycle. A consumer's load goes straight from its
+north-edge port to its slice, looks in the stash, and answers in five cycles.
+Loads have priority at the SRAMs. Every other access waits a bounded number of
+cycles, and while one waits the slice takes a load at most every other cycle.
+
+A stashed line is owned and may be the only up-to-date copy. A directory snoop
+gets a snoop number at the distributor and is copied into all four channels at
+the point where it is ordered with mesh in. The slice that holds the line
+returns it and invalidates it, and the others answer miss. An L2 refill notice
+arrives on mesh in for one consumer, takes the line if that slice holds it, and
+invalidates it. A push into a full set evicts a line through a victim entry, and
+the victim leaves on mesh out as a two-flit writeback to the directory. Snoops,
+refill notices and loads match push and victim entries as well as the tags, so
+no request sees a part-written or departing line.
+
+Mesh out is assumed to drain independently of mesh in, because the mesh carries
+responses in their own class. Every wait inside the block ends once mesh out
+drains, which is what keeps the slices free of deadlock.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 40
+
+   * - Clock
+     - Period
+     - Pin
+     - Sinks
+   * - ``core_clk``
+     - 1.111 ns (900 MHz)
+     - south, centre
+     - every top and slice flop and SRAM
+   * - ``ring_clk``
+     - 5.0 ns, asynchronous to ``core_clk``
+     - west
+     - the ring node and the ring side of its two FIFOs
+
+There are two modes, ``func`` and ``shift``. In ``shift`` both clock pins run at
+10 ns, ``scan_en`` and ``test_mode`` are 1, and every flop is on a chain.
+Uncertainty is 33 ps for setup and 10 ps for hold in both modes.
+
+The resets are ``core_rst_n`` (south) and ``ring_rst_n`` (west), active low and
+asserted asynchronously at the pins. Each passes a two-flop ``psb_sync`` in its
+own domain and then resets flops synchronously, because ASAP7 scan flops have no
+reset pin. The top sends the synchronized core reset to each slice through a
+flop stage beside the slice, and the top's own logic leaves reset from the same
+stage, so no top unit talks to a slice that is still in reset. Each reset is
+also synchronized into the other domain. The ring side's copy of the core reset
+is taken after the core side's synchronizer, so the ring side always leaves core
+reset after the core side does. In ``shift`` the synchronizer outputs are
+bypassed by the raw pins under ``test_mode``, and both resets must be asserted
+when ``test_mode`` falls. What each reset alone does at the ports is given in
+the interface specification.
+
+Register ring crossing
+----------------------
+
+The ring node runs on ``ring_clk`` and reaches its registers in ``core_clk``
+through two bisynchronous FIFOs, one for requests and one for responses, each
+four words deep. Each FIFO passes Gray-coded pointers through two-flop
+synchronizers and reads a word only after its pointer has crossed, as in the
+standard bisynchronous FIFO (Energy-Efficient System Design Through Adaptive
+Voltage Scaling, section 5.1). Either reset clears both FIFOs' pointers on both
+sides. Each side writes a FIFO only while its synchronized copy of the other
+side's reset is clear, so a side that is still clearing its pointers never sees
+a word. The ring side keeps the tags of its unanswered requests (up to four) in
+``ring_clk`` flops and holds each response in ``ring_clk`` flops before its first
+beat leaves, so a core reset can neither lose a request's answer nor cut a
+response short. Requests lost to a core reset are answered with error status.
+
+The ``core_clk`` and ``ring_clk`` trees are not balanced against each other.
+Only Gray-coded pointers and reset levels cross, each through a ``psb_sync``, so
+any difference in insertion delay between the domains is safe. Every path
+between the domains is bounded at 1.0 ns with clock latency ignored, which is
+less than one ``core_clk`` period and keeps the Gray code's single-bit change
+intact at the receiver. A pausible FIFO would cut the crossing's latency, but
+its safety depends on the receiving domain's insertion delay (same work,
+sections 3.3.2 and 5.3.2), and the ring's rate gains nothing from it.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 10 14 38
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+     - Use
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 16
+     - 1,404.5 each
+     - data, four per slice, one 128-bit chunk per entry
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - 16
+     - 87.8 each
+     - tags addr[39:12], four per slice, one per way
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4
+     - 280.9 each
+     - descriptor rings in the top, ``rclk`` and ``wclk`` on ``core_clk``
+
+There are 36 macros. Each slice holds 4 x 1,404.5 + 4 x 87.8 = 5,969 um2 of
+them. All have their pins on the left edge on M4, obstruct M1 to M4, and come
+with typical-only Liberty, so their timing carries a 10% derate. Read data is
+valid after the clock and holds until the next read. The project writes their
+simulation models. For IR analysis they draw 4.0, 1.0 and 2.0 mW, which are
+estimates.
+
+Size
+====
+
+The flops set a slice's area. The line buffers follow from the entry counts, and
+the rest is counted from the units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Slice storage (``PENDING_ENTRIES`` = 16)
+     - Flops
+   * - push entry line buffers, 16 x 512
+     - 8,192
+   * - victim entry line buffers, 4 x 512
+     - 2,048
+   * - entry addresses, ways, states, producers and user tags
+     - about 1,200
+   * - valid, loaded and replacement state of 256 lines
+     - about 900
+   * - load pipeline registers
+     - about 950
+   * - port registers on ``psh_``, ``snp_``, ``rsp_`` and ``dsc_``
+     - about 730
+   * - channel slots and arbiter
+     - about 480
+   * - total
+     - about 14,500
+
+A slice is estimated at 25,000 cells as placed, with a locked ceiling of 50,000,
+and the top at 16,000 cells of its own, with a ceiling of 32,000. Cells are
+counted at the first synthesis and again after the first placement with its
+repair. ``PENDING_ENTRIES`` (16 planned, 8 to 32 accepted) is then set once to
+bring the placed count of four slices and the top nearest 116,000. The tree and
+hold repair add cells later, up to about 13%, and those are counted separately.
+Each push entry adds about 580 flops, so one step of ``PENDING_ENTRIES`` moves a
+slice by about 230 um2 of cell area.
+
+Floorplan
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - die
+     - 594 x 237
+     -
+   * - north strip
+     - 594 x 8
+     - consumer port buffers and the four pop buffers
+   * - slice row
+     - four slices of 136 x 175, channels 10 wide
+     - slices 0 to 3 from west to east, all R0, clock pin at the middle of each
+       slice's south edge
+   * - west and east edge strips
+     - 10 wide
+     - the pop paths of consumers 0 and 3
+   * - south strip
+     - 594 x 54
+     - ingress, gather and clock entry at the centre, a distributor stage under
+       each slice pair, descriptor SRAM N under slice N, the ring node at the
+       west end
+
+Slice and die
+-------------
+
+Cell area counts 14,500 scan flops at 0.3645 um2 and the other 10,500 cells at
+about 0.09 um2, plus 10% for the tree and repair, which gives
+(5,285 + 945) x 1.1 = 6,853 um2. At the partition utilization of 54% a slice
+then needs (6,853 + 5,969) / 0.54 = 23,744 um2.
+
+The south strip keeps 54 um, a descriptor SRAM of 33.6 um with a band of rows
+above it for the mesh-side logic and the buses. The die is 4w + 50 wide (four
+slices, three channels and two edge strips of 10 um) and h + 62 tall (the slice
+height plus the 8 um north strip and the south strip). With w = 23,744 / h, the
+2.5:1 outline gives 2.5 h\ :sup:`2` + 105 h - 94,976 = 0, so h = 175 um and
+w = 135.7, rounded to 136 um. The die is then 4 x 136 + 50 = 594 um by
+175 + 62 = 237 um, a ratio of 2.51. A slice of 136 x 175 um is 53.9% full. Both
+sizes are redrawn from the first synthesis, and a change of 1,000 flops moves a
+slice by about 740 um2.
+
+Inside a slice the four data SRAMs fill the north 84 um in two facing pairs,
+the left one of each pair mirrored (MY) so that both face a logic channel
+between them. The load path is then short to the north pins. The tag SRAMs sit
+beside the compare logic in those channels. The pending table with its line
+buffers fills the south 91 um, near the push and response pins.
+
+Channels and strips
+-------------------
+
+The pop paths of consumers 1 and 2 run north in the channels west of slice 1
+and east of slice 2, and those of consumers 0 and 3 in the edge strips, each
+with repeaters in the channel. A pop path is about 66 wires (the 64-bit
+descriptor, a valid and a pop return). At two M5 tracks a wire (0.096 um) it
+takes 6.3 um, and a 1 um keep-out against each slice and a pair of power straps
+bring the channel to 10 um, within the limit of 12 um. The middle channel
+carries straps only and keeps the same width, so that the slices sit at one
+pitch of 146 um.
+
+The south strip carries the long horizontal buses on M4 and M6. Across the
+section under slice 1 about 970 wires run toward the centre. They are the
+response bus of slice 0 (304), the push and snoop bus from the ingress to the
+stage of slices 0 and 1 (353), the response bus of slice 1 (304) and the credit
+pulses. M4 and M6 give 54 / 0.048 + 54 / 0.064 = 1,968 tracks there (49% used).
+Beside a descriptor SRAM, which blocks M4 over its 33.6 um, they give
+425 + 843 = 1,268 (77% used before straps). The first global route of the top settles whether
+that section needs the SRAM moved out from under the buses.
+
+The ring node sits at the west end of the south strip. Its ``ring_out`` wires
+cross the strip unregistered to the east pins, about 580 um, which the 5 ns
+period allows with 5,000 - 33 - 70 - 580 - 2,000 = 2,317 ps to spare.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Edge
+     - Pins
+     - Ports
+   * - top, north
+     - 952
+     - per consumer 172 load and 66 pop pins, within the 136 um above its
+       slice (one pin every 0.57 um)
+   * - top, south
+     - 762
+     - mesh in and out (644), snoops (42), ``core_clk``, ``core_rst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (76)
+   * - top, west
+     - 20
+     - ``ring_in_*`` (18), ``ring_clk``, ``ring_rst_n``
+   * - top, east
+     - 18
+     - ``ring_out_*``
+   * - slice, north
+     - 172
+     - ``ld_*``
+   * - slice, south
+     - 739
+     - every other slice port and ``core_clk`` at the middle
+
+The slice's 739 south pins take one pin every 0.184 um of its 136 um edge, so
+they alternate between M3 and M5, about 0.37 um apart on each layer.
+
+Slice port budgets
+------------------
+
+Every slice port except ``ld_*`` is launched and captured by flops, with credit
+flow control. The budgets below come from the distance to the other end in the
+top. They assume a flop clock-to-output of 70 ps and setup of 30 ps (ASAP7 LVT
+scan flop at SS), buffered wire at 1 ps per um (an estimate from the kit's layer
+RC with a repeater every 80 um, replaced by extraction), and 50 ps for the skew
+between a top register and a slice register. Budgets count from the mean clock
+arrival, out of the 1,111 - 33 = 1,078 ps that uncertainty leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 12 16 16
+
+   * - Slice ports
+     - Other end in the top
+     - Distance (um)
+     - Budget at the slice pin (ps)
+     - Left inside the slice (ps)
+   * - ``psh_*``, ``snp_*``
+     - distributor stage under the slice pair
+     - 170
+     - input 300
+     - 778
+   * - ``rsp_credit``
+     - gather at the centre
+     - 315
+     - input 450
+     - 628
+   * - ``core_rst_n``
+     - reset flop beside the slice
+     - 50
+     - input 200
+     - 878
+   * - ``rsp_*``, ``psh_slot_free``, ``psh_entry_free``
+     - gather and distributor at the centre
+     - 315
+     - output 400
+     - 678
+   * - ``dsc_*``, ``evt_*``
+     - ring controller and counters under the slice
+     - 170
+     - output 250
+     - 828
+   * - ``ld_*`` inputs
+     - ``consN_ld_*`` pins across the 8 um north strip
+     - 10
+     - input 580
+     - 498
+   * - ``ld_*`` outputs
+     - ``consN_ld_*`` pins
+     - 10
+     - output 480
+     - 598
+
+Each input budget is the clock-to-output, the wire and the skew allowance,
+rounded up to 50 ps (for ``psh_*``, 70 + 170 + 50 = 290 becomes 300). Each
+output budget is the wire, the setup and the skew allowance. The ``ld_*``
+budgets are the top pin's 445 ps plus 35 ps for the port buffer and the north
+strip, and the inputs add the 100 ps of the external clock check under
+`Clock plan`_. In ``shift`` every slice port has 4.0 ns each way.
+
+Clock plan
+==========
+
+One ``core_clk`` tree starts at the south pin. Each slice states one internal
+insertion delay, about 280 ps, from its clock pin to its flops and SRAM clock
+pins, met within 25 ps in every placed context. The top's tree reaches the four
+slice pins within about 220 ps, matching the near slices (127 um from the pin)
+to the far ones (273 um), and balances its own flops and descriptor SRAMs to the
+slices' sinks. Flat insertion is then about 500 ps at SS, under the cap of
+600 ps, and skew across both levels stays at or below 100 ps. Registers on port
+paths stay within 55 ps (5% of the period) of their mean arrival, so the load
+registers inside the slices and the top's port registers form one balanced
+group.
+
+SRAM clock pins join the register tree after the tree is built, because the
+tree builder otherwise clocks them early on a separate macro tree. Insertion
+delay is never raised to buy setup. The ``ring_clk`` tree is small and local to
+the west end.
+
+External clock check
+--------------------
+
+The cluster balances the cores and the mesh router to 600 ps, while this block's
+flat insertion L is about 500 ps at SS. Sign-off counts port budgets from the
+block's own mean arrival, so a neighbour that launches and captures at
+E = 600 ps sees every ``core_clk`` port shifted by D = E - L. The flat-timing
+script therefore also times every ``core_clk`` port against an external clock
+with the cluster's insertion and closes setup and hold there. At FF it uses
+E = 600 ps x L(FF) / L(SS), the block's own ratio of fast to slow insertion,
+until the cluster states its fast figure. That check is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check at a port
+     - Against the external clock
+   * - input setup
+     - slack shrinks by D
+   * - input hold
+     - slack grows by D
+   * - output setup
+     - slack grows by D
+   * - output hold
+     - slack shrinks by D
+
+At SS with L = 500 ps, D is 100 ps. A mesh input then keeps
+1,111 - 555 - 33 - 100 = 423 ps from its pin to the first register's setup,
+where sign-off alone would allow 523 ps, so a 500 ps input path passes sign-off
+and fails in the cluster by 77 ps. Snoop inputs keep 478 ps and consumer inputs
+533 ps. Every ``core_clk`` output needs at least D + 10 = 110 ps from the
+clock's mean arrival to its pin, so that it holds until the cluster's later
+capture edge. The port paths are built to these smaller figures.
+
+Load-hit timing
+===============
+
+A load accepted at edge t moves through the request register (t), the access
+register that drives the SRAM pins (t + 1), the SRAM read (t + 2), the read
+registers (t + 3) and the output register (t + 4), and the consumer samples the
+answer at edge t + 5. The SRAMs' clock-to-output is 218 ps, or 240 ps with the
+10% derate, and their address setup 50 ps, or 55 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Path
+     - Fixed parts (ps)
+     - Left for logic and wire (ps)
+   * - ``consN_ld_*`` pin to request register
+     - 1,111 - 33 - 445 - 30
+     - 603 (503 with the external clock)
+   * - request register to access register
+     - 1,111 - 33 - 70 - 30
+     - 978, the arbiter's grant
+   * - access register to SRAM pins
+     - 1,111 - 33 - 70 - 55
+     - 953, less any time the SRAM clock runs early
+   * - SRAM outputs to read registers
+     - 1,111 - 33 - 240 - 30
+     - 808, less any lag of the SRAM clock
+   * - read registers to output register
+     - 1,111 - 33 - 70 - 30
+     - 978, the 28-bit compares and the way select
+   * - output register to ``consN_ld_*`` pin
+     - 1,111 - 33 - 445 - 70
+     - 563, and at least 110 for hold
+
+The figures leave out the 5% on-chip variation, which takes about 5% of each
+path's own delay. The SRAM clock may lag the read registers by several hundred
+picoseconds before the read path fails, so the load hit meets five cycles with
+the SRAM clocks on the register tree.
+
+Mesh bandwidth
+==============
+
+A flit is 32 bytes, so one flit every cycle at 1.111 ns is 32 / 1.111 =
+28.8 GB/s, and one push (two flits) every two cycles is the same 28.8 GB/s of
+line data. That leaves no room on mesh in for anything but pushes. Spread over
+four consumers, each slice receives one push every 8 cycles, which needs two
+SRAM cycles (the tag lookup and the line write) of the four that loads every
+other cycle leave free.
+
+In the sustained workload each push overwrites a line in place, and mesh out
+carries at most one CREDIT flit per pop, half a flit per cycle. A push to a new
+line into a full stash costs two WRITEBACK flits and at most one CREDIT flit of
+mesh out. Mesh out moves one flit a cycle, so pushes to new lines run at one
+every three cycles, 64 / 3.333 ns = 19.2 GB/s. When c pops share a CREDIT flit
+the rate is 57.6 / (2 + 1/c) GB/s, which approaches the ingress rate. The
+interface specification states the traffic of both cases.
+
+Power
+=====
+
+Slices have M1 rails, M2 to M6 straps and macro grids over the SRAMs' M4 pins,
+with their supply pins on M6. The top adds M8 and M9 meshes that drop to the
+slices' M6 pins and to M5 and M6 straps in the strips and channels. M7 carries
+signals only, apart from the via stacks between M8 and M6. The top is fed from
+bump-sized source areas on its M9 straps at a regular pitch, because single
+feed points overstate the drop of a real bump.
+
+The static IR limit of 3% per rail is split between the levels, since their
+drops add. At 0.63 V that is 18.9 mV per rail, 0.8% (5.0 mV) inside a slice and
+2.2% (13.9 mV) at the top. The SRAMs draw 20 mW per slice and 8 mW in the top.
+The logic's power comes from the sustained workload's activity.
+
+Scan
+====
+
+Full scan with clock gating. Each slice has eight chains and the top four, 36 in
+all, each with its own pin pair. Chains 0 to 7 are in slice 0, 8 to 15 in
+slice 1, 16 to 23 in slice 2, 24 to 31 in slice 3 and 32 to 35 in the top. A slice's
+14,500 flops give chains of about 1,800 flops, 18 us a load at 100 MHz, and the
+top's chain length follows from its flop count at the first synthesis. Chains
+are stitched by location after the first global placement, and ``scan_out`` is
+0 in the RTL. A chain never ends on a synchronizer's first stage, and a lockup
+latch joins flops of the two clocks. The scan shift simulation runs every chain.
+
+Protocol models
+===============
+
+The slice's ordering rules are model-checked before its RTL, at the smallest
+size at which requests collide. The message model ``msg`` treats a message that
+a state does not expect as an error. The pipeline model ``pipe`` follows the
+slice cycle by cycle, with all its tables and only the stalls and bypasses
+stated in the interface specification. Both check ownership, data, order and
+deadlock. ``make model`` runs them outside CI. No run exists yet. Each
+counterexample becomes a directed test.
+
+Figures from runs
+=================
+
+No figure below has been measured yet. Each comes from the named run, and the
+runs record lists it once the run exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Figure
+     - Run
+     - Goal
+   * - ``push_gbps``
+     - bench ``workload``
+     - at least 28.8
+   * - ``load_hit_cycles``
+     - bench ``workload``
+     - at most 5
+   * - ``mesh_out_pct``
+     - bench ``workload``
+     - recorded
+   * - ``newline_gbps``
+     - bench ``evict``
+     - at least 19.2
+   * - slice insertion delay per context
+     - clock report of the routed top
+     - within 25 ps of the stated figure
+   * - flat insertion and skew
+     - clock report of the routed top
+     - at most 600 ps and 100 ps
+   * - slice utilization
+     - first floorplan run
+     - 54%
+   * - hold buffer area
+     - each routed run
+     - within 10% of cell area
+   * - static IR drop
+     - sign-off of each level
+     - 0.8% slice, 2.2% top
