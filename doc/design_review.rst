@@ -4,7 +4,7 @@ Glasgow-PSB design review
 
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. Rows R1 to
-R11 are the faults they showed, and rows S1 to S5 the cases of a second review
+R11 are the faults it found, and rows S1 to S5 the cases of a second review
 of the plan. Every fix is in the specification. A test or run marked planned
 has not run yet. Bench runs are ``workload``, ``evict``, ``resets``, ``collide_a``,
 ``collide_b`` and ``random``, and the protocol models are ``msg`` and ``pipe``.
