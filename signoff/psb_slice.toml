@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/psb_slice/synth/psb_slice.v"
-def = "build/psb_slice/final/psb_slice.def"
+def = "build/psb_slice/psb_slice.placed.def"
 gds = "build/psb_slice/final/psb_slice.gds"
 
 [[mode]]
@@ -26,28 +26,30 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
-# slice port budgets, derived from the floorplan distances in the plan
+# Slice port budgets, derived from the floorplan distances in the plan
+[[timing.port]]
+name = ["psh_*", "snp_*", "rsp_*", "dsc_*", "evt_*", "core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+
 [[timing.port]]
 name = ["ld_*"]
 modes = ["func"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
 
 [[timing.port]]
-name = ["psh_*", "snp_*", "rsp_credit"]
+name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
-
-[[timing.port]]
-name = ["rsp_*", "dsc_*", "evt_*", "psh_slot_free", "psh_entry_free"]
-modes = ["func"]
-output_ns = [0.0, 0.300]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["*"]

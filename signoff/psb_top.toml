@@ -5,7 +5,7 @@ patience = 4
 
 [files]
 synth = "build/psb_top/synth/psb_top.v"
-def = "build/psb_top/final/psb_top.def"
+def = "build/psb_top/psb_top.placed.def"
 gds = "build/psb_top/final/psb_top.gds"
 
 [[mode]]
@@ -32,9 +32,16 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "psb_slice"
-lef = "build/psb_slice/views/psb_slice.lef"
+lef = "build/psb_slice/abstract/psb_slice.lef"
 gds = "build/psb_slice/final/psb_slice.gds"
-lib = { slow = "build/psb_slice/views/psb_slice_slow.lib", typical = "build/psb_slice/views/psb_slice_typical.lib", fast = "build/psb_slice/views/psb_slice_fast.lib" }
+lib = { slow = "build/psb_slice/abstract/psb_slice_SS.lib", typical = "build/psb_slice/abstract/psb_slice_TT.lib", fast = "build/psb_slice/abstract/psb_slice_FF.lib" }
+
+# Scan ports in functional mode, timed so that scan_en reaches the far slices
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,89 @@
+{
+  "top": "psb_slice",
+  "files": [
+    "rtl/psb_pkg.sv",
+    "rtl/lib/psb_sync.sv",
+    "rtl/lib/psb_clock_gate.sv",
+    "rtl/lib/psb_sram_256x128.sv",
+    "rtl/lib/psb_sram_64x28.sv",
+    "rtl/slice/psb_data_array.sv",
+    "rtl/slice/psb_line_buffer.sv",
+    "rtl/slice/psb_load_pipe.sv",
+    "rtl/slice/psb_lookup_control.sv",
+    "rtl/slice/psb_pending_table.sv",
+    "rtl/slice/psb_slice.sv",
+    "rtl/slice/psb_slice_egress.sv",
+    "rtl/slice/psb_slice_ingress.sv",
+    "rtl/slice/psb_sram_arbiter.sv",
+    "rtl/slice/psb_tag_array.sv",
+    "rtl/slice/psb_write_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "psb_tb",
+    "files": [
+      "rtl/lib/psb_regfile_128x64.sv",
+      "rtl/top/psb_bisync_fifo.sv",
+      "rtl/top/psb_credit_table.sv",
+      "rtl/top/psb_desc_ring.sv",
+      "rtl/top/psb_egress_gather.sv",
+      "rtl/top/psb_mesh_ingress.sv",
+      "rtl/top/psb_pop_buffer.sv",
+      "rtl/top/psb_push_dist.sv",
+      "rtl/top/psb_ring_node.sv",
+      "rtl/top/psb_ring_regs.sv",
+      "rtl/top/psb_top.sv",
+      "tb/psb_rng.sv",
+      "tb/psb_ref_model.sv",
+      "tb/psb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=evict",
+      "+test=resets",
+      "+test=collide_a",
+      "+test=collide_b",
+      "+test=regs",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/psb_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/psb_slice.cfg.tcl",
+    "sdc": [
+      "constraints/psb_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_load_hit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

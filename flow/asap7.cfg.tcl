@@ -1,0 +1,72 @@
+# ASAP7 kit settings
+
+# Kit folders
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# Threshold flavours
+# LVT comes first, so flops, clock buffers and tie cells are LVT; SLVT serves the late paths.
+set vt_flavours {L SL}
+set vt_names {L LVT SL SLVT}
+
+# Liberty at one corner
+# The standard cells come first because their units (ps, fF) govern the session.
+proc kit_libs {corner} {
+  global lib_dir vt_flavours vt_names
+  set files {}
+  foreach tag $vt_flavours {
+    set vt [dict get $vt_names $tag]
+    lappend files \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# SRAM views
+# Each macro has typical Liberty only, so every corner reads the same file.
+proc macro_libs {masters} {
+  global lib_dir
+  return [lmap master $masters { list $lib_dir/$master.lib }]
+}
+proc macro_lefs {masters} {
+  global lef_dir
+  return [lmap master $masters { list $lef_dir/$master.lef }]
+}
+
+# Technology and cell LEF
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [lmap tag $vt_flavours { list $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+set site_name asap7sc7p5t
+set row_height 0.27
+
+# Wire values and routing tracks
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+
+# Cells kept out of the netlist
+# The fractional sizes follow the kit's own choice. DFFHQx4 has no scan twin, and the
+# negative-edge, asynchronous and latch cells are not wanted from synthesis or repair.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQN*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
+}
+
+# Scan cells
+# Each plain flop has a scan twin of the same drive; SDFH has QN only, like DFFHQN.
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set lockup_latch DLLx1
+set tap_cell TAPCELL_ASAP7_75t_L
+set port_buffer BUFx4_ASAP7_75t_L

@@ -1,0 +1,152 @@
+# Floorplan
+
+set stage floorplan
+source flow/open.tcl
+
+# Netlist and constraints
+read_physical_views
+read_verilog $build_dir/synth/$design.v
+link_design $design
+read_timing_setup
+
+# Die, core and rows
+set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site $site_name
+source $tracks_script
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Macros by master, in name order, onto their slots
+# Positions snap to the site and row grid inside the core.
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+foreach master [dict keys $macro_slots] {
+  set slots [dict get $macro_slots $master]
+  set master_db [[ord::get_db] findMaster $master]
+  set width [expr {[$master_db getWidth] / double($dbu)}]
+  set height [expr {[$master_db getHeight] / double($dbu)}]
+  set insts [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    $inst getName
+  }]]
+  if {[llength $insts] != [llength $slots]} {
+    error "floorplan: [llength $insts] instances of $master for [llength $slots] slots"
+  }
+  foreach name $insts slot $slots {
+    lassign $slot x_edge x_offset y_edge y_offset orient
+    if {$orient in {R90 R270 MXR90 MYR90}} {
+      lassign [list $height $width] width height
+    }
+    set x [expr {$x_edge eq "left" ? $core_x0 + $x_offset : $core_x1 - $x_offset - $width}]
+    set y [expr {$y_edge eq "bottom" ? $core_y0 + $y_offset : $core_y1 - $y_offset - $height}]
+    set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+    set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+    if {$y + $height > $core_y1 + 1e-6} {
+      set y [expr {$y - $row_height}]
+    }
+    if {$y < $core_y0 - 1e-6} {
+      set y [expr {$y + $row_height}]
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-50s %-4s at %8.3f %8.3f" $name $orient $x $y]
+  }
+}
+
+# Placement regions for the units that the floorplan puts in one place
+# A region holds every instance whose name, read without escapes, fits its pattern;
+# other cells may still use its room.
+foreach region $place_regions {
+  lassign $region name pattern x0 y0 x1 y1
+  set db_region [odb::dbRegion_create $block $name]
+  $db_region setRegionType INCLUSIVE
+  odb::dbBox_create $db_region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $db_region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "floorplan: region $name holds no instance of $pattern"
+  }
+  puts [format "region %-8s %5d instances in %.1f %.1f %.1f %.1f" $name $members $x0 $y0 $x1 $y1]
+}
+
+# Taps, with rows cut back around the macros
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pin groups onto their edges
+foreach group $pin_groups {
+  lassign $group patterns direction edge begin end
+  set ports [get_ports $patterns]
+  if {$direction ne "any"} {
+    set ports [get_ports -filter "direction == $direction" $patterns]
+  }
+  if {![llength $ports]} {
+    error "floorplan: pin group $patterns matches no port"
+  }
+  set names [lmap port $ports { get_full_name $port }]
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $begin $end]
+  puts [format "pins: %4d from %s on %s, %.1f to %.1f um" [llength $names] [lindex $names 0] $edge $begin $end]
+}
+
+# Clock pin at its fixed place
+lassign $clock_pin clock_name clock_edge clock_x clock_layer
+set clock_y [expr {$clock_edge eq "bottom" ? 0 : $die_height}]
+place_pin -pin_name $clock_name -layer $clock_layer -location [list $clock_x $clock_y] -force_to_die_boundary
+
+# Other pins, off the macros that reach an edge
+set excludes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [expr {max(0.0, [$box xMin] / double($dbu) - $pin_keepout_margin)}]
+  set x1 [expr {min($die_width, [$box xMax] / double($dbu) + $pin_keepout_margin)}]
+  set y0 [expr {[$box yMin] / double($dbu) - $pin_keepout_margin}]
+  set y1 [expr {[$box yMax] / double($dbu) + $pin_keepout_margin}]
+  if {$y1 >= $die_height - $core_margin} {
+    lappend excludes -exclude [format "top:%.3f-%.3f" $x0 $x1]
+  }
+  if {$y0 <= $core_margin} {
+    lappend excludes -exclude [format "bottom:%.3f-%.3f" $x0 $x1]
+  }
+}
+place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] {*}$excludes
+
+# Scan flops
+source flow/scan_swap.tcl
+
+# Sizing from the netlist with its scan flops and taps
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {$utilization_target ne ""} {
+  set needed [expr {($cell_area * $cell_growth + $macro_area) / ($utilization_target / 100.0)}]
+  set derived_height [expr {sqrt($needed / $aspect_target)}]
+  set derived_width [expr {$needed / $derived_height}]
+  puts [format "sizing: cells %.0f um2 (x %.2f for tree and repair), macros %.0f um2, at %d%%: %.1f x %.1f um, set %.1f x %.1f" \
+    $cell_area $cell_growth $macro_area $utilization_target $derived_width $derived_height $die_width $die_height]
+} else {
+  puts [format "sizing: cells %.0f um2, macros %.0f um2, in %.1f x %.1f um" $cell_area $macro_area $die_width $die_height]
+}
+
+write_stage floorplan

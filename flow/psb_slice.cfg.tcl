@@ -1,0 +1,105 @@
+# Stash slice settings
+
+# Views
+set level_macros {fakeram_256x128 fakeram7_64x28}
+set block_views {}
+
+# Floorplan
+# Sized from synthesis: 6,493 um2 of cells with scan flops and taps, 10% more for the
+# tree and repair, and 5,969 um2 of SRAMs, over the 54% utilization, at a width of 0.79
+# of the height.
+set die_width 138.5
+set die_height 175.5
+set core_margin 0.54
+set utilization_target 54
+set cell_growth 1.10
+set aspect_target 0.79
+
+# Macros
+# A slot is an edge and an offset in x and y from the core's edges, and an orientation.
+# The data SRAMs stand in two facing pairs along the north edge: the west SRAM of a pair
+# is mirrored so that its pins face the pair's logic channel. Each tag SRAM sits under a
+# data SRAM, flush with its pin side, so the rows between them stay long enough for taps.
+set macro_halo 2.0
+set data_width 16.72
+set data_height 84.0
+set tag_width 14.63
+set tag_height 6.0
+set pair_channel 24.0
+set tag_gap 1.08
+set data_pair [expr {$data_width + $pair_channel}]
+set tag_drop [expr {$data_height + $tag_gap}]
+set tag_inset [expr {$data_width - $tag_width}]
+set macro_slots [dict create]
+dict set macro_slots fakeram_256x128 [list \
+  [list left 0 top 0 MY] \
+  [list left $data_pair top 0 R0] \
+  [list right $data_pair top 0 MY] \
+  [list right 0 top 0 R0]]
+dict set macro_slots fakeram7_64x28 [list \
+  [list left $tag_inset top $tag_drop MY] \
+  [list left $data_pair top $tag_drop R0] \
+  [list right $data_pair top $tag_drop MY] \
+  [list right $tag_inset top $tag_drop R0]]
+
+# Regions
+# None: the placer closes a region to every other cell, and the pending table finds the
+# south half by itself, between the push pins and the data SRAMs.
+set place_regions {}
+
+# Pins
+# Each group lists port patterns, a direction (any, input or output), an edge and a
+# stretch of it in um. The reset and test pins stand beside the clock pin, nearest the
+# top's own test pins. No pin stands over a macro that reaches the edge, nor within
+# the margin beside it.
+set pin_layers {horizontal M4 vertical M5}
+set centre_x [expr {$die_width / 2}]
+set clock_pin [list core_clk bottom $centre_x M5]
+set pin_groups [list \
+  [list {ld_*} any top 0 $die_width] \
+  [list {psh_* snp_*} input bottom 4.0 [expr {$centre_x - 8.0}]] \
+  [list {core_rst_n scan_* test_mode} any bottom [expr {$centre_x - 8.0}] [expr {$centre_x - 2.0}]] \
+  [list {rsp_*} output bottom [expr {$centre_x + 2.0}] [expr {$die_width - 24.0}]] \
+  [list {psh_slot_free psh_entry_free rsp_credit dsc_* evt_*} any bottom [expr {$die_width - 24.0}] [expr {$die_width - 4.0}]]]
+set pin_keepout_margin 1.0
+
+# Taps
+set tap_distance 25
+
+# Power grid
+# M1 rails with M2 over them, then M5 and M6 straps. The M5 straps pass over the SRAMs
+# and join their M4 supply pins through the SRAMs' own grids. The M6 straps are the slice's supply pins for the top, whose
+# M8 straps lie over them: VDD and VSS alternate every 2.7 um, on the same pitch and
+# offset as the top's own M6, and the slice's origin sits on that pitch.
+# A strap is a layer, width, spacing, pitch and offset in um; a link joins two layers.
+set grid_pin_layers {M6}
+set rail_layers {M1 M2}
+set rail_width 0.018
+set core_straps {
+  {M5 0.12 0.072 5.4 0.3}
+  {M6 0.288 2.412 5.4 1.0}
+}
+set core_links {{M1 M2} {M2 M5} {M5 M6}}
+set macro_grids {
+  {name sram cells {fakeram.*} halo 2.0 straps {} links {{M4 M5}}}
+}
+
+# Routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Placement
+set place_density 0.62
+set setup_margin 20
+
+# Scan
+# Chains are stripes of equal count, each run in bands of the given height.
+set scan_chains 8
+set scan_port_offset 0
+set scan_band 5.4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_port_clock core_clk
+set sync_first_stage {*stage1*}
+set block_chains 0

@@ -1,0 +1,119 @@
+# Top level settings
+
+# Views
+# The four slices are the placed slice's abstract and its timing view at the session's corner.
+set level_macros {fakeregfile_128x64}
+set slice_views [file join [file dirname $build_dir] psb_slice abstract]
+set block_views [list [dict create lef $slice_views/psb_slice.lef lib $slice_views/psb_slice_$corner.lib]]
+
+# Floorplan
+# Four slices in a row along the north edge under an 8 um strip, 10 um channels and
+# edge strips, and the south strip below them: 604 x 237.5 um for the slice's 138.5 x
+# 175.5 um.
+# The south strip's height puts each slice's origin on the 5.4 um pitch of the M6 and
+# M8 straps. The top has no utilization target of its own.
+set slice_width 138.5
+set slice_height 175.5
+set north_strip 8.0
+set edge_strip 10.0
+set channel 10.0
+set south_strip 54.0
+set die_width [expr {2 * $edge_strip + 4 * $slice_width + 3 * $channel}]
+set die_height [expr {$north_strip + $slice_height + $south_strip}]
+set core_margin 0.54
+set utilization_target {}
+
+# Macros
+# Slices west to east, all R0. Descriptor SRAM N stands under slice N, below the slice's
+# descriptor pins, with its pins facing west into the south strip.
+set macro_halo 2.0
+set ring_under_slice 120.0
+set ring_gap 4.0
+set slice_pitch [expr {$slice_width + $channel}]
+set slice_left [expr {$edge_strip - $core_margin}]
+set macro_slots [dict create]
+dict set macro_slots psb_slice [lmap n {0 1 2 3} {
+  list left [expr {$slice_left + $n * $slice_pitch}] bottom [expr {$south_strip - $core_margin}] R0
+}]
+dict set macro_slots fakeregfile_128x64 [lmap n {0 1 2 3} {
+  list left [expr {$slice_left + $n * $slice_pitch + $ring_under_slice}] top [expr {$north_strip + $slice_height + $ring_gap - $core_margin}] R0
+}]
+
+# Regions
+# Each pop buffer stands in the north strip above its slice, under its consumer's pins.
+# A region is a name, an instance pattern and a box in um.
+set place_regions [lmap n {0 1 2 3} {
+  set x0 [expr {$edge_strip + $n * $slice_pitch}]
+  list pop$n "gen_consumer\\\[$n\\\].u_pop?*" $x0 [expr {$die_height - $north_strip}] [expr {$x0 + $slice_width}] $die_height
+}]
+
+# Pins
+# Consumer ports stand above their slice, mesh and snoop ports in the middle of the south
+# edge around the clock, with the reset and test pins beside it, each slice's scan bits
+# under the outer end of that slice, and the ring pair west and east.
+set pin_layers {horizontal M4 vertical M5}
+set pin_keepout_margin 1.0
+set centre_x [expr {$die_width / 2}]
+set clock_pin [list core_clk bottom $centre_x M5]
+set pin_groups {}
+foreach n {0 1 2 3} {
+  set x0 [expr {$edge_strip + $n * $slice_pitch}]
+  lappend pin_groups [list [list cons${n}_*] any top $x0 [expr {$x0 + $slice_width}]]
+  set bits [lmap k {0 1 2 3 4 5 6 7} { expr {8 * $n + $k} }]
+  set scan_x [expr {$n < 2 ? $x0 + 2.0 : $x0 + $slice_width - 12.0}]
+  lappend pin_groups [list [concat [lmap bit $bits { list "scan_in\[$bit\]" }] [lmap bit $bits { list "scan_out\[$bit\]" }]] \
+    any bottom $scan_x [expr {$scan_x + 10.0}]]
+}
+lappend pin_groups \
+  [list {snoop_*} any bottom [expr {$centre_x - 130.0}] [expr {$centre_x - 102.0}]] \
+  [list {mesh_in_*} any bottom [expr {$centre_x - 100.0}] [expr {$centre_x - 8.0}]] \
+  [list {core_rst_n scan_en test_mode} any bottom [expr {$centre_x - 6.0}] [expr {$centre_x - 2.0}]] \
+  [list {mesh_out_*} any bottom [expr {$centre_x + 3.0}] [expr {$centre_x + 95.0}]] \
+  [list {scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_out[32] scan_out[33] scan_out[34] scan_out[35]} \
+    any bottom [expr {$centre_x + 97.0}] [expr {$centre_x + 110.0}]] \
+  [list {ring_in_* ring_clk ring_rst_n} any left 60.0 [expr {$die_height - 60.0}]] \
+  [list {ring_out_*} any right 60.0 [expr {$die_height - 60.0}]]
+
+# Taps
+set tap_distance 25
+
+# Power grid
+# M1 rails with M2 over them and M5 and M6 straps serve the strips and channels. M8
+# straps lie over the M6 straps, the top's and the slices' supply pins alike, which
+# share one pitch and offset; M7 between them carries only the vias. M9 crosses M8
+# over the whole die. The descriptor SRAMs get M5 straps over their M4 supply pins.
+# Stacked vias keep the 0.114 um cut pitch that the kit's spacing rules need.
+set grid_pin_layers {M9}
+set rail_layers {M1 M2}
+set rail_width 0.018
+set core_straps {
+  {M5 0.12 0.072 5.4 0.3}
+  {M6 0.288 2.412 5.4 1.0}
+  {M8 1.6 1.1 5.4 0.344}
+  {M9 1.6 1.0 10.8 2.0}
+}
+set core_links {{M1 M2} {M2 M5} {M5 M6} {M6 M8 0.114} {M8 M9 0.114}}
+set macro_grids {
+  {name slices cells {psb_slice} halo 0.0 straps {} links {{M6 M8 0.114}}}
+  {name rings cells {fakeregfile.*} halo 2.0 straps {{M5 0.12 0.072 2.16 0.6}} links {{M4 M5} {M5 M6}}}
+}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.55
+set setup_margin 20
+
+# Scan
+# The top's own four chains use bits 32 to 35; bits 0 to 31 pass through the slices.
+set scan_chains 4
+set scan_port_offset 32
+set scan_band 5.4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_port_clock core_clk
+set sync_first_stage {*stage1*}
+set block_chains 8
