@@ -63,7 +63,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=evict",
@@ -74,7 +74,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/psb_ref_model.sv",
