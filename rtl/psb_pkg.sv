@@ -2,7 +2,7 @@
 package psb_pkg;
 
   // slice sizing
-  localparam int PENDING_ENTRIES_DEFAULT = 16;
+  localparam int PENDING_ENTRIES_DEFAULT = 8;
   localparam int VICTIM_ENTRIES = 4;
   localparam int SLOT_COUNT = 8;
   localparam int RSP_CREDITS = 4;
