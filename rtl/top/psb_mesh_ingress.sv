@@ -24,7 +24,12 @@ module psb_mesh_ingress
   output logic [5:0]           head_node,
   output logic [15:0]          head_utag,
   output logic [255:0]         head_data,
+  output logic                 head_older,
   input  logic                 head_take,
+
+  // order against a held snoop
+  input  logic                 snoop_mark,
+  input  logic                 snoop_clear,
 
   // pops, one per consumer
   input  logic [3:0]           pop_valid,
@@ -261,6 +266,32 @@ module psb_mesh_ingress
   assign head_node     = hold_node;
   assign head_utag     = hold_utag;
   assign head_data     = hold_flit;
+
+  // A held snoop must not pass a message that was complete when the snoop was
+  // accepted, so every flit held at that edge is marked and keeps its mark as
+  // it moves forward. The marks clear when the snoop leaves.
+  logic skid_mark;
+  logic front_mark;
+  logic hold_mark;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_mark <= 1'b0;
+      front_mark <= 1'b0;
+      hold_mark <= 1'b0;
+    end else if (snoop_clear) begin
+      skid_mark <= 1'b0;
+      front_mark <= 1'b0;
+      hold_mark <= 1'b0;
+    end else begin
+      skid_mark <= skid_valid && !front_free && (skid_mark || snoop_mark);
+      front_mark <= front_free ? (skid_valid && (skid_mark || snoop_mark)) : (front_mark || snoop_mark);
+      hold_mark <= front_enter ? (front_mark || snoop_mark) : (!hold_free && (hold_mark || snoop_mark));
+    end
+  end
+
+  // mark of the head's last flit
+  assign head_older = pair_match ? front_mark : hold_mark;
 
   always_comb begin
     case (hold_state)

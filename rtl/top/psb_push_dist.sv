@@ -17,7 +17,10 @@ module psb_push_dist
   input  logic [5:0]                     head_node,
   input  logic [15:0]                    head_utag,
   input  logic [255:0]                   head_data,
+  input  logic                           head_older,
   output logic                           head_take,
+  output logic                           snoop_mark,
+  output logic                           snoop_clear,
 
   // directory snoops
   input  logic                           snoop_valid,
@@ -97,14 +100,17 @@ module psb_push_dist
     end
   end
 
-  // Snoops win at a message boundary, since they are rare and each holds a gather row.
+  // A held snoop goes at the next message boundary, after every message that was
+  // complete when it was accepted (head_older) and ahead of every later one. A
+  // push can wait long for an entry, and a snoop that passed it would be answered
+  // from the line as it was before that push.
   logic head_ok;
   logic snoop_go;
 
   assign head_ok = head_valid
                    && (head_forced || (slot_ok[head_consumer] && (!head_push || entry_ok[head_consumer])));
-  assign snoop_go = snoop_held && (&slot_ok) && !head_forced;
-  assign head_take = head_ok && !snoop_go;
+  assign snoop_go = snoop_held && (&slot_ok) && !head_forced && !(head_valid && head_older);
+  assign head_take = head_ok && (head_forced || head_older || !snoop_held);
 
   // use and return credits
   logic [3:0]                 slot_use;
@@ -142,6 +148,8 @@ module psb_push_dist
   assign snoop_held_next = snoop_accept || (snoop_held && !snoop_go);
   assign snoop_reserve = snoop_accept;
   assign snoop_reserve_id = free_id;
+  assign snoop_mark = snoop_accept;
+  assign snoop_clear = snoop_go;
 
   always_comb begin
     slots_next_ok = 1'b1;

@@ -164,7 +164,10 @@ module psb_top
   logic [5:0]                   head_node;
   logic [15:0]                  head_utag;
   logic [255:0]                 head_data;
+  logic                         head_older;
   logic                         head_take;
+  logic                         snoop_mark;
+  logic                         snoop_clear;
 
   // snoop rows
   logic                         snoop_reserve;
@@ -231,7 +234,10 @@ module psb_top
     .head_node        (head_node),
     .head_utag        (head_utag),
     .head_data        (head_data),
+    .head_older       (head_older),
     .head_take        (head_take),
+    .snoop_mark       (snoop_mark),
+    .snoop_clear      (snoop_clear),
     .pop_valid        (credit_event),
     .pop_producer     (credit_producer),
     .limit_write      (limit_write),
@@ -259,7 +265,10 @@ module psb_top
     .head_node        (head_node),
     .head_utag        (head_utag),
     .head_data        (head_data),
+    .head_older       (head_older),
     .head_take        (head_take),
+    .snoop_mark       (snoop_mark),
+    .snoop_clear      (snoop_clear),
     .snoop_valid      (snoop_valid),
     .snoop_ready      (snoop_ready),
     .snoop_addr       (snoop_addr),
