@@ -300,14 +300,16 @@ module psb_pending_table #(
     end
   end
 
-  // load match against every entry in use
+  // Match loads against every entry in use except a cancelled victim. That one
+  // only waits for its turn to be discarded, and its line already belongs to the
+  // push that cancelled it, so it must not turn the push's hits into misses.
   always_comb begin
     load_match = 1'b0;
     for (int e = 0; e < PENDING_ENTRIES; e++) begin
       if (!push_free[e] && push_line[e] == load_line) load_match = 1'b1;
     end
     for (int v = 0; v < VICTIMS; v++) begin
-      if (!victim_free[v] && victim_line[v] == load_line) load_match = 1'b1;
+      if (!victim_free[v] && !victim_cancelled[v] && victim_line[v] == load_line) load_match = 1'b1;
     end
   end
 
