@@ -3,11 +3,18 @@ Glasgow-PSB design review
 =========================
 
 The plan was reviewed before design work from the requirements and the plan
-alone, by working concrete cases through it. Rows R1 to
-R11 are the faults it found, and rows S1 to S5 the cases of a second review
-of the plan. Every fix is in the specification. A test or run marked planned
-has not run yet. Bench runs are ``workload``, ``evict``, ``resets``, ``collide_a``,
-``collide_b`` and ``random``, and the protocol models are ``msg`` and ``pipe``.
+alone, by working concrete cases through it. Rows R1 to R11 are the faults it
+found, rows S1 to S5 the cases of a second review of the plan, and row S6 a
+fault that the message model found. Every fix is in the specification. A test
+or run marked planned has not run yet. Bench runs are ``workload``, ``evict``,
+``resets``, ``collide_a``, ``collide_b`` and ``random``.
+
+The protocol models are ``msg`` and ``pipe``, and ``make model`` runs them. The
+message model passes in two runs, ``msg_two`` (2,022,984 states) and
+``msg_one`` (1,091,793 states), and the pipeline model passes in ``pipe``
+(570,646 states). Each of their 13 weakened rules stops on its expected error
+under ``make model-hazards``. They run at small sizes, and a model marked as
+passing covers its row only at those sizes.
 
 .. list-table::
    :header-rows: 1
@@ -34,21 +41,21 @@ has not run yet. Bench runs are ``workload``, ``evict``, ``resets``, ``collide_a
        the line.
      - One in-order channel per slice, and a push is sent only against a free
        entry, which it takes on arrival.
-     - ``collide_a``, ``msg``, planned
+     - ``msg`` passes, ``collide_a`` planned
    * - R3
      - high
      - Pushes wait for victim entries while snoops that match them take the
        reserved entries, and nothing can complete.
      - A matching snoop or refill notice flags the push entry and takes none.
        Victims have their own entries.
-     - ``msg``, ``collide_a``, planned
+     - ``msg`` passes, ``collide_a`` planned
    * - R4
      - high
      - A snoop or refill notice of a line waiting as a victim misses
        everywhere, and the directory serves stale memory.
      - Snoops, refill notices and loads match victim entries. An unstarted
        writeback is dropped and its data answers.
-     - ``collide_b``, ``msg``, planned
+     - ``msg`` passes, ``collide_b`` planned
    * - R5
      - high
      - One slice answers two snoops out of order, and a gather that pairs
@@ -69,7 +76,7 @@ has not run yet. Bench runs are ``workload``, ``evict``, ``resets``, ``collide_a
        mesh in stops.
      - Other accesses wait at most 8 cycles, and ``ld_ready`` falls at least
        every other cycle while one waits.
-     - ``collide_a``, planned
+     - ``pipe`` passes at two push entries only, ``collide_a`` planned
    * - R8
      - medium
      - With one counter per producer, a consumer that stops popping holds every
@@ -90,7 +97,7 @@ has not run yet. Bench runs are ``workload``, ``evict``, ``resets``, ``collide_a
        116,000 cells as placed.
      - It is set from the count after the first placement with its repair,
        and later growth is reported apart.
-     - first placed run's cells per level, planned
+     - first placed run's cells per level, which set ``PENDING_ENTRIES`` to 8
    * - R11
      - medium
      - Loads refresh a line's age, so lines pushed but not yet read are evicted
@@ -106,7 +113,7 @@ has not run yet. Bench runs are ``workload``, ``evict``, ``resets``, ``collide_a
      - A push cancels an unsent writeback of its line. If sending has begun,
        its write waits for the writeback's second beat. Snoops answer from the
        newest copy.
-     - ``collide_b``, ``msg``, ``pipe``, planned
+     - ``msg`` and ``pipe`` pass, ``collide_b`` planned
    * - S2
      - high
      - Port budgets count from the block's 500 ps clock, but the cluster
@@ -121,14 +128,14 @@ has not run yet. Bench runs are ``workload``, ``evict``, ``resets``, ``collide_a
        its set's four lines pin every way, and the slice hangs.
      - A push pins its way at its own lookup, lookups keep arrival order, and
        victims come from ways that no looked-up entry pins.
-     - ``collide_b``, ``pipe``, planned
+     - ``msg`` and ``pipe`` pass, ``collide_b`` planned
    * - S4
      - high
      - A snoop meets a writeback with one flit sent. Dropping it leaves half a
        packet on the mesh, and missing it lets the miss pass the writeback.
      - A begun writeback always finishes, the snoop answers miss behind it,
        and the gather keeps each slice's order.
-     - ``collide_b``, ``pipe``, planned
+     - ``msg`` and ``pipe`` pass, ``collide_b`` planned
    * - S5
      - high
      - A core reset alone clears the ring FIFOs under a register request
@@ -136,6 +143,20 @@ has not run yet. Bench runs are ``workload``, ``evict``, ``resets``, ``collide_a
      - The ring side keeps unanswered tags in ``ring_clk`` flops and answers
        requests lost to a core reset with error.
      - ``resets``, planned
+   * - S6
+     - high
+     - A line held in one slice is pushed to another consumer. Both slices then
+       own a copy.
+     - Producers push a held line again only to its consumer. The top discards
+       a second SNOOP_DATA.
+     - ``msg`` passes, ``random`` planned
+
+Row S6 was not found by a review. The message model found it with its
+environment allowed to push a held line to any consumer, and that run stops on
+two owned copies. The block cannot prevent it, so the fix is a rule on the
+producers, stated in the interface specification under Line ownership. To move
+a line to another consumer, the producer first regains it through the
+directory, whose snoop takes it from every slice.
 
 Suspected and not shown
 =======================
@@ -153,5 +174,5 @@ Suspected and not shown
   four-state simulation, leaving ``shift`` with both resets asserted, settles
   it.
 - Deadlock if the mesh does not keep responses in their own class. The
-  integration notes require it, and ``msg`` checks deadlock with mesh out
-  draining on its own.
+  integration notes require it, and ``msg`` passes its deadlock check with mesh
+  out draining on its own.

@@ -14,4 +14,5 @@ interface specification when you write or check a test.
 - `Glasgow-PSB integration notes <integration.rst>`_ give what the cluster can
   rely on and what it must provide.
 - `Glasgow-PSB design review <design_review.rst>`_ lists the faults found in
-  the plan, their fixes and the runs planned for each.
+  the plan and by the protocol models, their fixes, and the tests and runs
+  for each.

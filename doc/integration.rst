@@ -125,8 +125,12 @@ What the chip must guarantee
 - The credit limits of each consumer sum to at most 128, the ring depth. The
   reset value of 2 for each of the 64 producers sums to exactly 128. A larger
   sum lets a post find its ring full, and the post is then dropped and counted.
-- A line is pushed to one consumer at a time. The directory's ownership gives
-  this, since a producer that pushes a line owns it.
+- A line that one consumer's slice may hold is pushed again only to that
+  consumer. To move it to another consumer, the producer first regains it
+  through the directory, whose snoop takes it from every slice. Otherwise two
+  slices own the line.
+- A refill notice goes to the consumer whose slice may hold the line, or the
+  L2 reads stale memory.
 - ``DIR_NODE`` is written before the first writeback or snoop response that
   must reach the directory. Its reset value sends them to node 0.
 - Producers push only within their credits, and a push beyond them is dropped
@@ -146,4 +150,4 @@ Scan
 There are 36 chains, each with its own ``scan_in`` and ``scan_out`` pin on the
 south edge. Chains 0 to 7 are in slice 0, 8 to 15 in slice 1, 16 to 23 in slice
 2, 24 to 31 in slice 3 and 32 to 35 in the top. They shift at 100 MHz with
-``scan_en`` and ``test_mode`` at 1, and a slice chain holds about 1,800 flops.
+``scan_en`` and ``test_mode`` at 1, and a slice chain holds about 1,240 flops.

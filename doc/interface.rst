@@ -21,7 +21,7 @@ The constants below are in the package ``psb_pkg``.
      - Value
      - Meaning
    * - ``PENDING_ENTRIES``
-     - 16 (8 to 32)
+     - 8 (8 to 32)
      - push entries per slice, a parameter of ``psb_slice`` that the top
        leaves at ``PENDING_ENTRIES_DEFAULT``
    * - ``VICTIM_ENTRIES``
@@ -116,7 +116,7 @@ Top ports
      - out
      - 1
      - core
-     - the block takes it (a flop output)
+     - the block takes it, see `Loads`_
    * - ``consN_ld_addr``
      - in
      - 40
@@ -292,12 +292,20 @@ beat 1 that does not match a held first flit, or when it is a REFILL with beat
 it, and that next flit is then handled on its own. Every malformed flit is
 dropped and adds one to ``MALFORMED_COUNT``.
 
-When the second flit of a PUSH arrives, the push is checked against the credit
-counter of its producer and consumer (see `Credits`_). A push whose counter is
-at or above its limit is dropped, which adds one to ``DROP_COUNT`` and has no
-other effect. Otherwise the counter increments and the push goes to its slice.
+A PUSH is checked against the credit counter of its producer and consumer (see
+`Credits`_) when it leaves the ingress for its slice. That is after its second
+flit has been accepted, and it can be many cycles later while the push waits for
+a channel slot or a free push entry in its slice. A push whose counter is at or
+above its limit is dropped, which adds one to ``DROP_COUNT`` and has no other
+effect. Otherwise the counter increments and the push goes to its slice.
 ``mesh_in_ready`` is low while the ingress cannot take a flit, for example
 while the push at the head waits for a free push entry in its slice.
+
+Snoops go to the slices between mesh in messages, never between the two flits
+of a PUSH, and their order with mesh in is given under `Reference order`_.
+While mesh in is saturated each accepted snoop costs one mesh in cycle. A read
+of ``CREDIT_LIMIT`` takes the credit check for one cycle, and a first flit
+waits in that cycle.
 
 Mesh out
 --------
@@ -352,25 +360,40 @@ Mesh out
 Line data leaves as on mesh in, bytes 0 to 31 in beat 0 and 32 to 63 in beat 1.
 The two flits of a message are consecutive accepted transfers with no other flit
 between them. Messages leave in any order, except as `Reference order`_ and
-`Requests that meet`_ state. A message takes the value of ``DIR_NODE`` that
-holds when its first flit is offered.
+`Requests that meet`_ state. A message goes to the value of ``DIR_NODE`` that
+holds when its first flit is offered, and its second flit carries the same node
+even if ``DIR_NODE`` is written in between.
 
 Snoops
 ======
 
 A snoop transfer on ``snoop_valid`` and ``snoop_ready`` offers a 40-bit address
 with its line in [39:6]. ``snoop_ready`` is low while no snoop number is free,
-while any slice has no free channel slot, and in reset. The distributor gives
-each accepted snoop a free number (0 to 7), which appears in the response's
-sideband [48:46] for information. Every accepted snoop gets exactly one
-SNOOP_DATA or SNOOP_MISS on mesh out. Responses to different snoops leave in any
-order. A number is given again only after the last flit of its response has
-left on mesh out.
+while any slice has no free channel slot, in reset, for at least one cycle
+after each accepted snoop, and while an accepted snoop waits behind a mesh in
+message that was complete before it. The distributor gives each accepted snoop a free
+number (0 to 7), which appears in the response's sideband [48:46] for
+information. Every accepted snoop gets exactly one SNOOP_DATA or SNOOP_MISS on
+mesh out. Responses to different snoops leave in any order. A number is given
+again only after every slice has answered it and the last flit of its response
+has left on mesh out. A number given earlier would let a slow slice's answer
+count toward the new snoop.
 
-At most one consumer holds a line, because the chip pushes a line to one
-consumer at a time (see the Glasgow-PSB integration notes). If two slices
-answer with data, the gather sends the data of one of them and discards the
-other.
+Line ownership
+==============
+
+A stashed line is owned, and the block relies on two rules that it cannot
+check. The producers and the L2s must keep them.
+
+1. A line that one consumer's slice may hold is pushed again only to that
+   consumer. To move the line to another consumer, the producer first regains
+   it through the directory, whose snoop takes it from every slice. A line
+   pushed to a second consumer while the first still holds it gives two owned
+   copies. A snoop then takes both, the first SNOOP_DATA leaves mesh out, and
+   the second is discarded with both its flits.
+2. A refill notice goes to the consumer whose slice may hold the line. A notice
+   to another consumer answers REFILL_MISS while the holder keeps the line, and
+   the L2 then reads stale memory.
 
 Consumer ports
 ==============
@@ -383,10 +406,21 @@ edge t is answered at edge t + 5. ``consN_ld_rvalid`` is high at that edge only,
 with ``consN_ld_hit`` and ``consN_ld_data``. Every load is answered exactly five
 cycles later, hit or miss, so loads answer in order. A miss returns zero data.
 
-``consN_ld_ready`` is low in reset, and while a non-load access in slice N waits
-for the SRAMs it is low at least every other cycle. Such an access waits at most
-8 cycles. The load port is the only path through the top without a register,
-since ``consN_ld_*`` connect straight to ``u_sliceN.ld_*``.
+``consN_ld_ready`` is a flop in slice N gated by the slice's own reset, and it
+is low in every cycle in which that reset is asserted, the first one included.
+It is low for one cycle at a time while a non-load access in slice N would
+still wait for the SRAMs after the current cycle, so while one waits it is low
+at least every other cycle. The load port is the only path through the top
+without a register, since ``consN_ld_*`` connect straight to ``u_sliceN.ld_*``.
+
+The bound on the other accesses holds for each access on its own. A tag lookup,
+a line write, a snoop's line read or a victim's line read waits at most 8
+cycles from its request to its grant at the SRAMs. A message that needs several
+accesses, or a lookup that reads the tags again, can take longer in all. The
+pipeline model shows the bound only with two push entries per slice, where the
+longest wait is 5 cycles. A run with three entries was stopped after 15 minutes
+without a result, so no model shows it at 8 entries, and the testbench is to
+measure the longest wait at full size.
 
 A load hits when its line is in slice N's stash and no push entry or victim
 entry of slice N holds the line. A hit sets the line's loaded flag and makes it
@@ -413,6 +447,12 @@ their pushes in the reference order, one per accepted push. Each pop
 (``consN_pop_valid`` and ``consN_pop_ready`` high) returns one credit to the
 descriptor's producer. A descriptor is posted only after its line has been
 written, so a load after the pop finds the line under rule 3 above.
+
+``consN_pop_valid`` rises only against one of four tokens of consumer N. A pop
+whose credit joins the CREDIT flit being gathered gives its token back at once,
+and a CREDIT flit queued for mesh out keeps one until it leaves. Pops of
+consumer N therefore pause while four of its CREDIT flits wait for mesh out.
+Once high, ``consN_pop_valid`` holds with its descriptor until the pop.
 
 Descriptor
 ----------
@@ -444,16 +484,18 @@ Credits
 The ingress keeps a counter for every producer p (0 to 63) and consumer c (0 to
 3), 256 in all, each with its limit in ``CREDIT_LIMIT[c][p]``. An accepted push
 increments its counter (see `Mesh in`_). A pop of a descriptor of producer p
-from consumer c decrements that counter at most 8 cycles after the pop, and
-returns one credit to p in a CREDIT flit with consumer c. A post dropped into a
-full ring returns its credit in the same way. Credits of one producer and
-consumer that wait for mesh out may be merged into one CREDIT flit, with a
-count of 1 to 128. Every pop returns exactly one credit.
+from consumer c decrements that counter 3 cycles after the pop, and returns one
+credit to p in a CREDIT flit with consumer c. A post dropped into a full ring
+returns its credit in the same way. Credits of one producer and consumer that
+wait for mesh out may be merged into one CREDIT flit, with a count of 1 to 128.
+Every pop returns exactly one credit.
 
 The reset value of every limit is 2, so each consumer's limits sum to 128, the
 ring depth. The block stores any 8-bit limit. Keeping each consumer's sum at or
 below 128 is the software's task, and a post into a full ring is dropped and
-counted in ``OVERFLOW_COUNT``.
+counted in ``OVERFLOW_COUNT``. Up to four credits of dropped posts per consumer
+can wait to be sent. More can pile up only when the limits sum above 128 while
+mesh out is held off, and the return of those credits is then not specified.
 
 Throughput
 ==========
@@ -472,7 +514,11 @@ The block takes one mesh in flit every cycle, one push every two cycles
 - Producers push within their credits, and there are no snoops or refill
   notices.
 
-Every load hit then answers in five cycles, as every load does.
+Every load hit then answers in five cycles, as every load does. One slice alone
+takes pushes at a lower rate, given in the Glasgow-PSB specification under Mesh
+bandwidth, so the rate needs the pushes spread over the consumers. Snoops and
+``CREDIT_LIMIT`` reads each take a mesh in cycle (see `Mesh in`_), and the
+sustained workload has neither.
 
 Pushes to new lines into a full stash each evict a line. With
 ``mesh_out_ready`` high in every cycle and every consumer popping, the block
@@ -516,10 +562,14 @@ tag) and data (the read data, or 0).
 
 A request with hops 0 is for this node. The node takes it off the ring and
 answers it. Any other request is forwarded with hops - 1, and responses are
-forwarded unchanged, whatever their length. The node sends its own responses
-between forwarded messages, in the order of its requests. A request for this
-node that is not exactly two beats (read) or three beats (write) long is
-answered with response error and has no effect.
+forwarded unchanged, whatever their length. A message ends at the last beat
+before ``ring_in_valid`` falls. The node forwards cut-through, each beat leaving
+on ``ring_out`` at least 2 ``ring_clk`` cycles after it was taken, and a
+forwarded message leaves without a gap between its beats. The node sends its own
+responses between forwarded messages, in the order of its requests. When a
+response of its own and a forwarded message both wait, they take turns. A
+request for this node that is not exactly two beats (read) or three beats
+(write) long is answered with response error and has no effect.
 
 Each request for this node gets exactly one response. The node keeps the tags of
 up to four unanswered requests. With four unanswered, ``ring_in_ready`` stays
@@ -610,6 +660,7 @@ Slice ports
 
 ``psb_slice`` is placed four times. Every port except ``ld_*`` is launched and
 captured by a flop on both sides, and the load port behaves as ``consN_ld_*``.
+The slice's ``core_rst_n`` also gates ``ld_ready`` directly (see `Resets`_).
 
 .. list-table::
    :header-rows: 1
@@ -715,7 +766,8 @@ captured by a flop on both sides, and the load port behaves as ``consN_ld_*``.
    * - ``rsp_data``
      - out
      - 256
-     - beat data
+     - beat data, zero on a miss beat, and the line of the message at the head
+       of the response order while ``rsp_valid`` is low
    * - ``rsp_credit``
      - in
      - 1
@@ -751,67 +803,94 @@ After reset the distributor holds ``SLOT_COUNT`` slot credits and
 and one entry credit of that slice, both beats on consecutive cycles, a refill
 notice with one slot credit, and a snoop with one slot credit of every slice and
 a free snoop number, in the same cycle to all four slices. At most one message
-enters a slice in a cycle. Each message frees its slot exactly once, and each
-push its entry exactly once, after the entry's line write, its descriptor post
-and any answer taken from its line buffer. A slice sends an ``rsp_`` beat only
-with a beat credit, and each ``rsp_credit`` pulse returns one.
+enters a slice in a cycle.
+
+A message frees its slot when its lookup is decided. A push frees its entry
+after its line write, or, when a snoop or refill notice flagged it, after the
+second beat of the answer from its line buffer. Each free gives one pulse on
+``psh_slot_free`` or ``psh_entry_free``. Two entries freed in one cycle are
+counted and pulsed on successive cycles, so a ``psh_entry_free`` pulse can come
+a cycle late. A slice sends an ``rsp_`` beat only with a beat credit, starts a
+two-beat message only with two, and each ``rsp_credit`` pulse returns one.
 
 Slice answers
 -------------
 
 Every snoop gets exactly one ``rsp_`` message from every slice, SNOOP_DATA (two
 beats) from the holder or SNOOP_MISS (one beat). A refill notice gets
-REFILL_DATA or REFILL_MISS, and a victim leaves as WRITEBACK. A slice's
-``rsp_`` messages are in the order in which it decided them, and the two beats
-of a message are consecutive beats of its stream. The gather forwards each
-slice's stream in order. It takes a slice's snoop answer only after every
-earlier WRITEBACK or REFILL beat of that slice has left on mesh out, and it
-sends one response per snoop, when the holder answers or when all four have
-missed.
+REFILL_DATA or REFILL_MISS, and a victim leaves as WRITEBACK. The two beats of a
+message are consecutive beats of the slice's stream.
+
+A slice's ``rsp_`` messages are in the order in which it decided them, with one
+exception. The answer of a flagged push joins the order at the push's line
+write, into room that the flag reserved, so the answer to a later snoop of
+another line can go ahead of it. A snoop or refill notice answered from a victim
+whose writeback had not begun is sent in the writeback's place. A writeback
+cancelled by a push sends nothing, and its victim entry is freed when its turn
+in the order comes, after its line has been read.
+
+The gather forwards each slice's stream to mesh out in order. It takes a
+slice's snoop answer only after every earlier WRITEBACK or REFILL beat of that
+slice has left on mesh out, and it sends one response per snoop, when the
+holder answers or when all four have missed.
 
 A slice posts one descriptor (``dsc_valid`` with ``dsc_desc``) per accepted
-push, after the line's write to the data SRAMs, in the order of its pushes.
-Posts have no flow control, since credit limits keep a ring from overflowing.
-``evt_ld_hit`` or ``evt_ld_miss`` pulses in the cycle of each ``ld_rvalid``.
+push, in the cycle after the line's write to the data SRAMs, in the order of its
+pushes. Posts have no flow control, since credit limits keep a ring from
+overflowing. ``evt_ld_hit`` or ``evt_ld_miss`` pulses in the cycle of each
+``ld_rvalid``.
 
 Slice rules
 -----------
 
 These rules produce the reference order below. The message model ``msg`` and
-the pipeline model ``pipe`` are written to check them, and neither has run
-yet.
+the pipeline model ``pipe`` check them at small sizes, and both pass (see the
+Glasgow-PSB design review).
 
 1. Messages take their lookup in arrival order. A push takes its entry, and a
-   refill notice or snoop its slot, on arrival.
+   refill notice or snoop its slot, on arrival. A message that cannot be
+   decided waits at the head of the channel, and the slice's younger messages
+   wait behind it.
 2. A snoop or refill notice that matches a push entry takes no entry. It flags
    the newest matching push entry and is answered from that entry's line buffer
    after the entry's write (SNOOP_DATA or REFILL_DATA), and the line is then
-   invalidated. The descriptor is still posted after the write. A second snoop
-   or notice that finds the newest matching entry already flagged waits at its
-   lookup until the flagged answer has been sent, and is then looked up again.
-3. A snoop or refill notice that matches a victim entry whose writeback has not
-   begun is answered with the victim's data, and the writeback is dropped. If
-   the writeback's first beat has gone out on ``rsp_``, the writeback is always
-   finished, and the snoop or notice answers miss behind it.
-4. A load that matches a push entry or a victim entry answers miss.
+   invalidated. The descriptor is still posted after the write. An entry holds
+   one flag. A second snoop or notice whose newest matching entry is already
+   flagged waits at the head of the channel until that push has been written,
+   and then answers miss behind the first answer. A miss sent at once could
+   reach the directory or the L2 ahead of the data.
+3. A snoop or refill notice that finds its line in the stash takes a victim
+   entry for its answer, and waits at its lookup while none is free. The line
+   is invalid from that decision on, and the entry pins the way until the line
+   has been read. One that matches a victim entry whose writeback has not begun
+   is answered with the victim's data, and the writeback is dropped. If the
+   writeback's first beat has gone out on ``rsp_``, the writeback is always
+   finished. The snoop or notice then waits until the second beat has gone out,
+   and answers miss behind it.
+4. A load that matches a push entry or a victim entry that is not cancelled, in
+   the cycle of its SRAM read, answers miss. A cancelled victim entry holds only
+   dead data, and the newer push entry of the same line makes the load miss
+   until that push is written. The cycles are given in the Glasgow-PSB specification
+   under Load-hit timing.
 5. A push pins its way at its own lookup, not at arrival, and the way stays
    pinned until the entry is freed. A push of a new line takes an invalid way
-   that no looked-up push entry pins, if the set has one. Otherwise it takes a
-   victim entry, waiting at its lookup while none is free, and evicts a valid
-   way that no looked-up push entry pins, the least recently used loaded way if
-   there is one, else the least recently used way. If every way is pinned, it
-   takes the least recently used way once that way's push has written it. A
-   push whose line is
-   in a victim entry cancels the writeback if it has not begun and takes a way
-   as a new line. If the writeback has begun, the push's write waits until the
+   that no entry pins, if the set has one. Otherwise it takes a victim entry and
+   evicts a valid way that no entry pins, the least recently used loaded way if
+   there is one, else the least recently used way. A push that finds no such
+   way, or no free victim entry, waits at its lookup. A push whose line is in a
+   victim entry cancels the writeback if it has not begun and takes a way as a
+   new line. If the writeback has begun, the push's write waits until the
    writeback's second beat has gone out on ``rsp_``.
-6. A push to a line in the stash overwrites it in its own way. Line writes and
-   descriptor posts of a slice follow its pushes' arrival order.
-7. Loads come first at the SRAMs. Any other access waits at most 8 cycles, and
-   while one waits ``ld_ready`` is low at least every other cycle.
-8. A push's lookup clears its way's loaded flag and makes the way the most
-   recently used. A load hit sets the flag and makes the way the most recently
-   used.
+6. A push to a line in the stash overwrites it in its own way. Of two pushes to
+   one line, the younger takes the older's way at its lookup and writes only
+   after the older entry has been freed, its flagged answer included. Line
+   writes and descriptor posts of a slice follow its pushes' arrival order.
+7. Loads come first at the SRAMs. Every other access waits at most 8 cycles,
+   as `Loads`_ states.
+8. A line write makes its way the most recently used and clears its loaded
+   flag. A load hit sets the flag and makes the way the most recently used,
+   unless the way is written after the load's SRAM read. The hit then leaves
+   the flag and the age as the write set them.
 
 Reference order
 ===============
@@ -829,8 +908,10 @@ list of victims per consumer. The events are:
 Mesh in messages are in their mesh in order. A snoop accepted at least 8 cycles
 after a mesh in message's last flit comes after it, one accepted at least 8
 cycles before the message's first flit comes before it, and in between either
-order is correct. A load hit and a push to the same set within 8 cycles of each
-other may update the replacement state in either order.
+order is correct. A push updates the replacement state at its line write, so a
+load hit and a push to the same set may update it in either order if the load
+is accepted between 8 cycles before the push's first flit and the pop of the
+push's descriptor.
 
 The events act as follows.
 
@@ -847,9 +928,9 @@ The events act as follows.
        invalid way if the set has one, else into the way of the replacement
        choice, which becomes a victim. The way becomes the most recently used
        with its loaded flag clear, and the descriptor is posted. A way emptied
-       by a snoop or refill notice that took a push's data counts as invalid
-       only once that response has left mesh out. Until then a push may take it
-       or evict the replacement choice instead.
+       by a snoop or refill notice counts as invalid only once that response
+       has left mesh out. Until then a push may take it or evict the
+       replacement choice instead.
    * - refill notice of X for consumer c
      - If X is in c's stash, REFILL_DATA with its data, and X leaves. Else, if X
        is a victim of c whose writeback has not started, REFILL_DATA with the
@@ -888,8 +969,10 @@ One line
      - Written in mesh in order, each posting its descriptor after its own
        write. The descriptors are popped in that order.
    * - pushes of X to two consumers
-     - The chip does not do this. If it does, each slice holds a copy, a snoop
-       of X takes both, and SNOOP_DATA carries one of them.
+     - Producers must not do this while the first consumer may hold X (see
+       `Line ownership`_). If they do, each slice holds an owned copy, a snoop
+       of X takes both, and the first SNOOP_DATA leaves mesh out while the
+       second is discarded.
    * - push and load of X
      - The load rules under `Loads`_. A load that finds the push in its entry
        answers miss.
@@ -907,9 +990,10 @@ One line
        leaves whole, and the push's data is written after it. A later snoop or
        refill notice gets the push's data.
    * - push into a full set and younger pushes to that set's lines
-     - The push of the new line waits at its lookup for a victim entry, and
-       the younger messages of that consumer wait behind it. Its victim is the
-       replacement choice, and every push completes once mesh out drains.
+     - The push of the new line waits at its lookup until a victim entry is
+       free and a way is left that no entry pins, and the younger messages of
+       that consumer wait behind it. Its victim is the replacement choice, and
+       every push completes once mesh out drains.
    * - two snoops of X
      - In snoop port order. The first takes X, and the second gets SNOOP_MISS
        unless a push of X lies between them. Their responses leave in any
@@ -918,17 +1002,19 @@ One line
      - In the reference order, within the 8-cycle window. The first takes X.
    * - snoop or refill notice of X while X waits as a victim
      - A writeback that has not started is dropped, and the answer is DATA with
-       the victim's data. A started writeback leaves whole, and the answer is a
-       miss that leaves mesh out after it.
+       the victim's data. A started writeback leaves whole, and the answer waits
+       for its second flit and is a miss that leaves mesh out after it.
    * - snoop or refill notice of X while X is both pushed again and a victim
      - The push holds the newest copy, so the answer is DATA with the push's
        data after its write. A started WRITEBACK leaves first, and one that had
        not started was cancelled by the push.
    * - a second snoop or refill notice of X while an earlier one waits for a
        push of X
-     - It waits until the earlier answer has been sent, and is then answered
-       from what is left, which is a miss unless a younger push of X is in
-       flight.
+     - If no younger push of X lies between them, the later one waits at the
+       head of its slice's channel, holding up that slice's younger messages,
+       until the push is written. It then gets a miss, which leaves mesh out
+       after the earlier one's SNOOP_DATA or REFILL_DATA. A younger push of X
+       in between answers the later one instead, as in the row above.
    * - load and snoop or refill notice of X
      - The load rules under `Loads`_. A load accepted after the response has
        left mesh out misses unless a younger push of X has been popped.
@@ -949,15 +1035,24 @@ One entry, buffer or number
    * - push entries
      - A push takes an entry on arrival. While a slice has no free entry, a push
        for it waits in the ingress, which holds up mesh in for every consumer.
+       An entry is freed after its line write, or, if it was flagged, after the
+       second beat of its answer.
    * - channel slots
-     - Every message takes one, and a snoop one in every slice.
-       ``snoop_ready`` is low while any slice has none free.
+     - Every message takes one, and a snoop one in every slice, until its
+       lookup is decided. ``snoop_ready`` is low while any slice has none free.
    * - victim entries
-     - A push that needs one waits at its lookup. A victim entry is freed once
-       the writeback's second beat has gone out on ``rsp_``, or when a push,
-       snoop or refill notice removes the victim.
+     - A push that evicts a line, and a snoop or refill notice that takes a
+       line from the stash, each need one and wait at their lookup while none
+       is free. An entry is freed once its message's second beat has gone out
+       on ``rsp_``, or, when a push cancelled its writeback, once its turn in
+       the slice's response order has come.
    * - snoop numbers
-     - Eight. ``snoop_ready`` is low while none is free.
+     - Eight. ``snoop_ready`` is low while none is free. A number is free again
+       once all four slices have answered it and its response has left mesh
+       out.
+   * - credit tokens of a consumer
+     - Four. ``consN_pop_valid`` rises only with a free token, and pops of
+       consumer N pause while four of its CREDIT flits wait for mesh out.
    * - gather beat buffers
      - A slice sends an ``rsp_`` beat only with a credit.
    * - SRAMs of a slice
@@ -1003,8 +1098,14 @@ One register
      - Events before the write's interval are cleared, and events after it are
        counted, within the window under `Register ring`_.
    * - ``CREDIT_LIMIT`` write and a push check
-     - A push whose second flit falls before the interval is checked against
-       the old limit, and one after it against the new limit.
+     - A push is checked against the limit that holds when it leaves the
+       ingress. One whose second flit is accepted after the interval gets the
+       new limit. One accepted before it gets the old limit if it left the
+       ingress before the interval, and the new one if it was still waiting
+       there, even with only its first flit taken.
+   * - ``CREDIT_LIMIT`` read and mesh in
+     - The read takes the credit check for one cycle, so a first flit waits
+       one cycle.
    * - ``DIR_NODE`` write and mesh out
      - A message whose first flit is offered after the interval goes to the
        new node, and one before it to the old node.
@@ -1024,9 +1125,10 @@ One credit counter
    * - Meeting
      - Outcome
    * - pop and push check of one producer and consumer
-     - The pop's decrement reaches the counter at most 8 cycles after the pop.
-       A push whose second flit falls in between is checked against either
-       value.
+     - The pop's decrement reaches the counter 3 cycles after the pop. A push
+       whose second flit is accepted at that edge or later is checked against
+       the new value. One accepted earlier is checked against either value,
+       since it may wait in the ingress past that edge.
    * - credits of one producer and consumer waiting for mesh out
      - May be merged into one CREDIT flit.
    * - pops for one producer from two consumers
@@ -1086,14 +1188,20 @@ After a core reset, a ring request whose header is accepted within 4
 ``ring_clk`` cycles after the core ports' readies rise may still be answered
 with response error. Later ones are answered normally. After a ring reset,
 ``ring_in_ready`` rises only once the core side has left its copy of the ring
-reset, so the first request after it is answered normally. The node then drops
-beats until ``ring_in_valid`` has been low for a cycle.
+reset, so the first request after it is answered normally. If the node took a
+beat of a message before the ring reset, it drops the rest of that message, up
+to the fall of ``ring_in_valid``. A message whose first beat is offered during
+the reset is taken whole once ``ring_in_ready`` rises.
 
 In ``shift`` (``test_mode`` = 1) the synchronizer outputs are bypassed by the
 raw pins. Both resets must be asserted when ``test_mode`` falls.
 
 The slice's ``core_rst_n`` is synchronous, one flop stage after the top's
-synchronizer. While it is low the slice holds ``psh_slot_free``,
-``psh_entry_free``, ``rsp_valid``, ``dsc_valid``, ``evt_ld_hit``,
-``evt_ld_miss``, ``ld_ready`` and ``ld_rvalid`` at 0 and ignores its inputs. The
-top's units that talk to a slice leave reset on the same edge as the slice.
+synchronizer. From the first edge at which it is low until the reset ends, the
+slice holds ``psh_slot_free``, ``psh_entry_free``, ``rsp_valid``,
+``dsc_valid``, ``evt_ld_hit``, ``evt_ld_miss`` and ``ld_rvalid`` at 0 and
+ignores its inputs. ``ld_ready`` is the AND of its flop and ``core_rst_n``, so
+it is low already in the first cycle in which ``core_rst_n`` is low at the
+slice, and no load is accepted at the edge that starts the reset. The top's
+units that talk to a slice enter and leave reset on the same edges as the
+slice.

@@ -28,8 +28,11 @@ Units
      - Job
    * - top
      - ``psb_mesh_ingress``
-     - Mesh input register, header decode, beat pairing, and the credit counters
-       of every producer and consumer.
+     - Mesh input register, header decode, beat pairing, and the credit check.
+   * - top
+     - ``psb_credit_table``
+     - The credit counters and limits of every producer and consumer, inside
+       the ingress.
    * - top
      - ``psb_push_dist``
      - Numbers snoops and orders them with mesh in, sends pushes and refill
@@ -47,16 +50,24 @@ Units
      - Four-entry descriptor prefetch buffer in the north strip above its slice.
    * - top
      - ``psb_ring_node``
-     - 16-bit register ring node in ``ring_clk``, two bisynchronous FIFOs, and
-       the registers in ``core_clk``.
+     - 16-bit register ring node in ``ring_clk`` with its two
+       ``psb_bisync_fifo`` crossings, and the registers (``psb_ring_regs``) in
+       ``core_clk``.
    * - slice
      - ``psb_slice_ingress``
      - The in-order channel of pushes, refill notices and snoops, and credit
        returns to the top.
    * - slice
+     - ``psb_lookup_control``
+     - Tag lookups of the channel's messages and their decisions, in channel
+       order.
+   * - slice
      - ``psb_pending_table``
      - ``PENDING_ENTRIES`` push entries and ``VICTIM_ENTRIES`` victim entries,
-       each with a line address, state and a 512-bit line buffer.
+       each with a line address, state and a ``psb_line_buffer`` of 512 bits.
+   * - slice
+     - ``psb_write_queue``
+     - Line writes of decided pushes, in decision order.
    * - slice
      - ``psb_tag_array``, ``psb_data_array``
      - Four tag SRAMs, four data SRAMs, and the valid, loaded and replacement
@@ -69,11 +80,12 @@ Units
      - Grants the data and tag SRAMs each cycle, loads first.
    * - slice
      - ``psb_slice_egress``
-     - Responses, victims and descriptor posts toward the top.
+     - The response order, responses, victims and descriptor posts toward the
+       top.
 
 SRAMs, clock gates and synchronizers sit behind the ``psb_sram_256x128``,
 ``psb_sram_64x28``, ``psb_regfile_128x64``, ``psb_clock_gate`` and ``psb_sync``
-wrappers. Each line buffer has its own clock gate.
+wrappers. Each line buffer has two clock gates, one for each 256-bit half.
 
 Operation
 =========
@@ -110,6 +122,61 @@ no request sees a part-written or departing line.
 Mesh out is assumed to drain independently of mesh in, because the mesh carries
 responses in their own class. Every wait inside the block ends once mesh out
 drains, which is what keeps the slices free of deadlock.
+
+Slice pipeline
+--------------
+
+The lookup control reads the tags for the message at the head of the channel
+and then for the one behind it, so two tag lookups overlap. Decisions are made
+in channel order, at most one every 2 cycles, each on the state that the
+previous one left. The tags are a snapshot taken at the read, so a lookup whose
+set received a new line between its read and its decision reads them again. A
+push that finds no way it may take, or no free victim entry, waits at its
+lookup, and the slice's younger messages wait behind it.
+
+A push of a line that an older push entry names takes that entry's way. A push
+of a stashed line takes the line's way, and a push of a new line takes the
+lowest invalid way, else the least recently used loaded way, else the least
+recently used way, among the ways that no entry pins. An eviction clears the
+way's valid bit at the decision and takes a victim entry, and the victim's line
+read must be granted before the push writes that way. A snoop or refill notice
+flags the newest push entry of its line, else converts an unsent writeback of
+its line into its answer, else takes its line from the tags into a victim
+entry, else answers miss. Victim entries therefore carry data answers as well
+as writebacks.
+
+The write queue keeps decided pushes in decision order and writes its head
+once no victim read of the head's way is outstanding and no line leaving for the
+same address still has a beat to send. A younger push of a line writes only
+after the older entry for that line has been freed. The tag, the four data
+SRAMs and the valid bit are written in one cycle, the write makes the way the
+most recently used with its loaded flag clear, and the descriptor is posted in
+the next cycle.
+
+The egress keeps the response order, eight places deep, in decision order. A
+flag reserves a place for its answer, and the answer takes it at the push's
+write. A two-beat message starts only with two ``rsp_`` credits. ``rsp_data``
+follows the line of the message at the head of the order whether or not it
+starts, which keeps the credit check off the 256-bit data path.
+
+The slot credit goes back when a message's lookup is decided, and the entry
+credit after an unflagged write or after the second beat of a flagged push's
+answer. A write and an answer can free two entries in one cycle, so the freed
+entries are counted and returned one a cycle.
+
+Top pipeline
+------------
+
+The distributor holds an accepted snoop until the next message boundary on
+mesh in, then sends it ahead of every message that was not complete when it was
+accepted. The gather keeps the ``rsp_`` beats of each slice in a buffer of its
+own and arbitrates mesh out round robin over slices 0 to 3 and the credit
+source. A two-flit message starts only when both its beats are buffered, so its
+flits leave back to back. Credits are gathered per consumer into one CREDIT
+flit while the pops name the same producer, and a flit that is full or meets
+another producer moves to that consumer's queue of four. Queued CREDIT flits go
+before gathered ones, and the pop buffer raises ``consN_pop_valid`` only
+against a free place in that queue.
 
 Clocks, resets and modes
 ========================
@@ -159,10 +226,20 @@ standard bisynchronous FIFO (Energy-Efficient System Design Through Adaptive
 Voltage Scaling, section 5.1). Either reset clears both FIFOs' pointers on both
 sides. Each side writes a FIFO only while its synchronized copy of the other
 side's reset is clear, so a side that is still clearing its pointers never sees
-a word. The ring side keeps the tags of its unanswered requests (up to four) in
-``ring_clk`` flops and holds each response in ``ring_clk`` flops before its first
-beat leaves, so a core reset can neither lose a request's answer nor cut a
-response short. Requests lost to a core reset are answered with error status.
+a word. A clear is a handshake across the crossing. The reader of a FIFO holds
+in clear, the writer zeroes its pointer only while it sees that hold and then
+acknowledges, and the reader leaves clear only after it has seen the
+acknowledge. The reader therefore never samples a pointer that jumps back, and
+the zero has settled in its synchronizers before it reads again.
+
+The ring node takes no beat after a ring reset until the core side has left its
+copy of that reset. It forwards cut-through and uses a beat only once the next
+beat or the end of its message is known, so a forwarded message never waits
+between its beats. The ring side keeps the tags of its unanswered requests (up
+to four) in ``ring_clk`` flops and holds each response in ``ring_clk`` flops
+before its first beat leaves, so a core reset can neither lose a request's
+answer nor cut a response short. Requests lost to a core reset are answered
+with error status.
 
 The ``core_clk`` and ``ring_clk`` trees are not balanced against each other.
 Only Gray-coded pointers and reset levels cross, each through a ``psb_sync``, so
@@ -218,14 +295,14 @@ the rest is counted from the units.
    :header-rows: 1
    :widths: 70 30
 
-   * - Slice storage (``PENDING_ENTRIES`` = 16)
+   * - Slice storage (``PENDING_ENTRIES`` = 8)
      - Flops
-   * - push entry line buffers, 16 x 512
-     - 8,192
+   * - push entry line buffers, 8 x 512
+     - 4,096
    * - victim entry line buffers, 4 x 512
      - 2,048
    * - entry addresses, ways, states, producers and user tags
-     - about 1,200
+     - about 660
    * - valid, loaded and replacement state of 256 lines
      - about 900
    * - load pipeline registers
@@ -235,16 +312,38 @@ the rest is counted from the units.
    * - channel slots and arbiter
      - about 480
    * - total
-     - about 14,500
+     - about 9,860
 
-A slice is estimated at 25,000 cells as placed, with a locked ceiling of 50,000,
-and the top at 16,000 cells of its own, with a ceiling of 32,000. Cells are
-counted at the first synthesis and again after the first placement with its
-repair. ``PENDING_ENTRIES`` (16 planned, 8 to 32 accepted) is then set once to
-bring the placed count of four slices and the top nearest 116,000. The tree and
-hold repair add cells later, up to about 13%, and those are counted separately.
-Each push entry adds about 580 flops, so one step of ``PENDING_ENTRIES`` moves a
-slice by about 230 um2 of cell area.
+A slice was estimated at 25,000 cells as placed, with a locked ceiling of
+50,000, and the top at 16,000 cells of its own, with a ceiling of 32,000.
+``PENDING_ENTRIES`` (16 planned, 8 to 32 accepted) is set once, from the count
+after the first placement with its repair, to bring the placed count of four
+slices and the top nearest 116,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``PENDING_ENTRIES``
+     - Slice (cells)
+     - Top (cells)
+     - Four slices and the top
+   * - 16
+     - 50,658
+     - 45,106
+     - about 248,000
+   * - 8
+     - 36,296
+     - 45,106
+     - about 190,000
+
+``PENDING_ENTRIES`` is therefore 8, the lowest value accepted and the one
+nearest to 116,000. Even so the block is about 74,000 cells over that figure,
+and the top's own 45,106 cells are above its ceiling of 32,000. Each push entry
+adds about 1,800 placed cells, 580 of them flops, so one step of
+``PENDING_ENTRIES`` moves a slice by about 580 x 0.3645 + 1,220 x 0.09 =
+320 um2 of cell area. The tree and hold repair add cells later, up to about
+13%, and those are counted separately.
 
 Floorplan
 =========
@@ -278,6 +377,7 @@ Floorplan
 Slice and die
 -------------
 
+The outline below was drawn from the first estimate, made for 16 push entries.
 Cell area counts 14,500 scan flops at 0.3645 um2 and the other 10,500 cells at
 about 0.09 um2, plus 10% for the tree and repair, which gives
 (5,285 + 945) x 1.1 = 6,853 um2. At the partition utilization of 54% a slice
@@ -421,6 +521,11 @@ budgets are the top pin's 445 ps plus 35 ps for the port buffer and the north
 strip, and the inputs add the 100 ps of the external clock check under
 `Clock plan`_. In ``shift`` every slice port has 4.0 ns each way.
 
+``ld_ready`` is its flop ANDed with ``core_rst_n``, so that no load is taken in
+the first reset cycle. The reset therefore also runs from the south pin to the
+north pin without a register, and that path gets 1,078 - 200 - 480 = 398 ps
+inside the slice for about 175 um of wire and the AND gate.
+
 Clock plan
 ==========
 
@@ -515,6 +620,25 @@ path's own delay. The SRAM clock may lag the read registers by several hundred
 picoseconds before the read path fails, so the load hit meets five cycles with
 the SRAM clocks on the register tree.
 
+Loads against pushes
+--------------------
+
+Count the cycles of a slice so that a load is accepted in cycle n (``ld_valid``
+and ``ld_ready`` high). The load's access register drives the SRAM pins in cycle
+n + 2, and in that cycle the load is also matched against every push and victim
+entry and samples the valid bits. It misses if any entry holds its line in cycle
+n + 2. It can hit on a push's data only if that push's line write came by the
+end of cycle n + 1, which means its ``dsc_valid`` is high in cycle n + 2 or
+earlier. A hit whose way is written after its SRAM read still answers with the
+data it read, but leaves the way's loaded flag and age as the write set them.
+
+Loads take every SRAM cycle they need. The arbiter grants the other accesses in
+the free cycles, taking the tag lookup, the line write and the line reads in
+turn. With ``ld_ready`` dropping as the interface specification states under
+Loads, a waiting access is granted within three free cycles. The longest wait
+seen in simulation of the slice so far is 6 cycles, against the interface
+specification's limit of 8.
+
 Mesh bandwidth
 ==============
 
@@ -524,6 +648,24 @@ line data. That leaves no room on mesh in for anything but pushes. Spread over
 four consumers, each slice receives one push every 8 cycles, which needs two
 SRAM cycles (the tag lookup and the line write) of the four that loads every
 other cycle leave free.
+
+One slice takes pushes at most at the rates below, set by its decisions (at
+most one every 2 cycles) and by the SRAM cycles that its loads leave free. Each
+rate is well above the one push every 8 cycles of the sustained workload, but
+pushes to a single consumer cannot use the whole ingress rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Loads to the slice
+     - Cycles per push, at least
+   * - none
+     - 3.0
+   * - one every other cycle
+     - 3.6
+   * - one every cycle
+     - 4.4
 
 In the sustained workload each push overwrites a line in place, and mesh out
 carries at most one CREDIT flit per pop, half a flit per cycle. A push to a new
@@ -552,13 +694,15 @@ Scan
 ====
 
 Full scan with clock gating. Each slice has eight chains and the top four, 36 in
-all, each with its own pin pair. Chains 0 to 7 are in slice 0, 8 to 15 in
-slice 1, 16 to 23 in slice 2, 24 to 31 in slice 3 and 32 to 35 in the top. A slice's
-14,500 flops give chains of about 1,800 flops, 18 us a load at 100 MHz, and the
-top's chain length follows from its flop count at the first synthesis. Chains
-are stitched by location after the first global placement, and ``scan_out`` is
-0 in the RTL. A chain never ends on a synchronizer's first stage, and a lockup
-latch joins flops of the two clocks. The scan shift simulation runs every chain.
+all, each with its own pin pair. Chains 0 to 7 are in slice 0, 8 to 15 in slice
+1, 16 to 23 in slice 2, 24 to 31 in slice 3 and 32 to 35 in the top. A slice's
+estimated 9,860 flops give chains of about 1,240 flops, 12.4 us a load at 100
+MHz, and the top's chain length follows from its flop count at the first
+synthesis. Every clock gate takes ``scan_en`` as its test enable, so the gated
+flops shift with the rest. Chains are stitched by location after the first
+global placement, and ``scan_out`` is 0 in the RTL. A chain never ends on a
+synchronizer's first stage, and a lockup latch joins flops of the two clocks.
+The scan shift simulation runs every chain.
 
 Protocol models
 ===============
@@ -568,8 +712,20 @@ size at which requests collide. The message model ``msg`` treats a message that
 a state does not expect as an error. The pipeline model ``pipe`` follows the
 slice cycle by cycle, with all its tables and only the stalls and bypasses
 stated in the interface specification. Both check ownership, data, order and
-deadlock. ``make model`` runs them outside CI. No run exists yet. Each
-counterexample becomes a directed test.
+deadlock. ``make model`` runs them outside CI, and both pass, ``msg`` in two
+runs (two slices with one push entry, and one slice with two). No run is at the
+specification's sizes, and the models' own notes say what each leaves out.
+Each counterexample of a weakened rule becomes a directed test.
+
+The models settled the rules that the interface specification now states under
+Line ownership and Slice rules: a held line stays with its consumer, a refill
+notice goes to the holder, a second request for a flagged entry waits, and a
+snoop number is reused only after every slice has answered and the response
+has left. They also fixed the order inside a slice. Two pushes of one line
+write one after the other, a request that meets a half-sent writeback waits for
+its second beat and misses, an eviction clears the valid bit at the lookup and
+reads the victim before the push writes, and loads match the entries in their
+SRAM-read cycle.
 
 Figures from runs
 =================
