@@ -27,3 +27,9 @@ test: test-function-psb_slice test-function-psb_top test-early-psb_slice test-ea
 	@echo "test: every check passed"
 
 .PHONY: test test-layout test-early-psb_slice test-early-psb_top
+
+# Commands of the bound tools, for the CI's install check
+print-tool-commands:
+	@echo $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(EQCHECK)) $(firstword $(SIM_RUN))
+
+.PHONY: print-tool-commands
