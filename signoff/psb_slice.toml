@@ -26,6 +26,11 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
+# the descriptor ring SRAM appears only in the top's RTL, which the bench runs around the slice
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
 # Slice port budgets, derived from the floorplan distances in the plan
 [[timing.port]]
 name = ["psh_*", "snp_*", "rsp_*", "dsc_*", "evt_*", "core_rst_n"]
