@@ -14,8 +14,10 @@ test-function-%:
 test-early-psb_slice: place-slice
 	$(SIGNOFF) run signoff/psb_slice.toml --early $(BUILD)/psb_slice/psb_slice.placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/psb_slice.early
 
-test-early-psb_top: synth-top
-	$(SIGNOFF) run signoff/psb_top.toml --early $(BUILD)/psb_top/synth/psb_top.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/psb_top.early
+# The top is placed too, because its scan exceptions name paths that exist only
+# once the chains are stitched.
+test-early-psb_top: place-top
+	$(SIGNOFF) run signoff/psb_top.toml --early $(BUILD)/psb_top/psb_top.placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/psb_top.early
 
 # Layout of the slice through global placement, held to the floorplan and proved equal
 test-layout: place-slice
