@@ -6,16 +6,15 @@ BUILD ?= build
 
 # tool bindings, then each area's targets
 include $(sort $(wildcard tools/*.mk))
--include tb/tb.mk
--include model/model.mk
--include flow/flow.mk
+include tb/tb.mk
+include model/model.mk
+include flow/flow.mk
 include ci.mk
 
 help:
-	@echo "make test       CI checks (see README)"
+	@echo "make test       CI checks (see README.rst)"
 	@echo "make sim        testbench runs in the simulator"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make place      synthesis to global placement, both levels"
-	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
 
 .PHONY: help
