@@ -6,8 +6,9 @@ The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. Rows R1 to R11 are the faults it
 found, rows S1 to S5 the cases of a second review of the plan, and row S6 a
 fault that the message model found. Every fix is in the specification. A test
-or run marked planned has not run yet. Bench runs are ``workload``, ``evict``,
-``resets``, ``collide_a``, ``collide_b`` and ``random``.
+or run marked planned has not run yet. Bench runs, all passing at 8 push
+entries, are ``workload``, ``evict``,
+``resets``, ``collide_a``, ``collide_b``, ``regs`` and ``random``.
 
 The protocol models are ``msg`` and ``pipe``, and ``make model`` runs them. The
 message model passes in two runs, ``msg_two`` (2,022,984 states) and
@@ -32,8 +33,8 @@ passing covers its row only at those sizes.
        at one every three cycles (19.2 GB/s).
      - The sustained workload overwrites lines in place, credits are merged
        per producer, and the new-line rate is stated.
-     - ``workload`` (push rate, mesh-out share), ``evict`` (new-line rate),
-       planned
+     - ``workload`` passes (28.80 GB/s, mesh out 50% busy), ``evict``
+       passes (20.85 GB/s)
    * - R2
      - high
      - A push waits in a queue while a later snoop or refill notice of the same
@@ -41,56 +42,61 @@ passing covers its row only at those sizes.
        the line.
      - One in-order channel per slice, and a push is sent only against a free
        entry, which it takes on arrival.
-     - ``msg`` passes, ``collide_a`` planned
+     - ``msg`` passes, ``collide_a`` passes (push, then a refill notice and
+       a snoop one cycle behind it)
    * - R3
      - high
      - Pushes wait for victim entries while snoops that match them take the
        reserved entries, and nothing can complete.
      - A matching snoop or refill notice flags the push entry and takes none.
        Victims have their own entries.
-     - ``msg`` passes, ``collide_a`` planned
+     - ``msg`` passes, ``collide_a`` passes (the same case with every push
+       entry full)
    * - R4
      - high
      - A snoop or refill notice of a line waiting as a victim misses
        everywhere, and the directory serves stale memory.
      - Snoops, refill notices and loads match victim entries. An unstarted
        writeback is dropped and its data answers.
-     - ``msg`` passes, ``collide_b`` planned
+     - ``msg`` passes, ``collide_a`` passes (snoop, refill notice and load
+       to a victim line, mesh out held)
    * - R5
      - high
      - One slice answers two snoops out of order, and a gather that pairs
        answers in order sends one snoop's data as the other's response.
      - Snoop numbers travel with each snoop and answer, and the gather keeps a
        row per snoop.
-     - ``collide_b``, planned
+     - ``collide_b`` passes (two snoops answered out of order by one slice)
    * - R6
      - high
      - A reset of one domain leaves the ring FIFOs' pointers out of step, so
        stale register writes replay or the ring stops.
      - Each reset clears both FIFOs on both sides, the node answers error
        during core reset, and a message cut by ring reset is dropped.
-     - ``resets``, planned
+     - ``resets`` passes (each reset alone in mid-message, access in the
+       first cycle after)
    * - R7
      - medium
      - Loads every cycle take every SRAM cycle, so pushes never look up and
        mesh in stops.
      - Other accesses wait at most 8 cycles, and ``ld_ready`` falls at least
        every other cycle while one waits.
-     - ``pipe`` passes at two push entries only, ``collide_a`` planned
+     - ``pipe`` passes at two push entries only, ``collide_b`` passes
+       (loads every cycle with pushes)
    * - R8
      - medium
      - With one counter per producer, a consumer that stops popping holds every
        credit, or a 129th push blocks its slice.
      - Counters per producer and consumer, limits summing to 128 per consumer,
        and a push beyond its credit is dropped and counted.
-     - ``random`` (a stalled consumer and pushes beyond credit), planned
+     - ``collide_b`` passes (a stalled consumer, a push beyond credit)
    * - R9
      - medium
      - The area estimate took 0.16 um2 a cell, and the slice came out 58.9%
        full with its SRAMs too tall for the north half.
      - Area is counted from flops and other cells. With the victim buffers
        counted too, the slice is 136 x 175 um and the die 594 x 237 um.
-     - first floorplan run's utilization, held to 54% in CI, planned
+     - runs/002 (53.3%), held to 54% by ``check-floorplan-slice`` in CI
    * - R10
      - medium
      - ``PENDING_ENTRIES`` set from the synthesis count lands about 13% over
@@ -104,7 +110,8 @@ passing covers its row only at those sizes.
        first.
      - A loaded flag per line. Victims come from invalid ways, then loaded
        ways, then by age.
-     - ``evict``, planned
+     - ``collide_a`` passes (a set with read and unread lines takes a new
+       push)
    * - S1
      - high
      - A line waits as a victim while mesh out is stalled and is pushed again.
@@ -113,7 +120,8 @@ passing covers its row only at those sizes.
      - A push cancels an unsent writeback of its line. If sending has begun,
        its write waits for the writeback's second beat. Snoops answer from the
        newest copy.
-     - ``msg`` and ``pipe`` pass, ``collide_b`` planned
+     - ``msg`` and ``pipe`` pass, ``collide_a`` passes (push to a line
+       waiting as a victim)
    * - S2
      - high
      - Port budgets count from the block's 500 ps clock, but the cluster
@@ -128,28 +136,31 @@ passing covers its row only at those sizes.
        its set's four lines pin every way, and the slice hangs.
      - A push pins its way at its own lookup, lookups keep arrival order, and
        victims come from ways that no looked-up entry pins.
-     - ``msg`` and ``pipe`` pass, ``collide_b`` planned
+     - ``msg`` and ``pipe`` pass, ``collide_b`` passes (new-line push while
+       younger pushes overwrite its set)
    * - S4
      - high
      - A snoop meets a writeback with one flit sent. Dropping it leaves half a
        packet on the mesh, and missing it lets the miss pass the writeback.
      - A begun writeback always finishes, the snoop answers miss behind it,
        and the gather keeps each slice's order.
-     - ``msg`` and ``pipe`` pass, ``collide_b`` planned
+     - ``msg`` and ``pipe`` pass, ``collide_a`` passes (snoop against a
+       half-sent writeback)
    * - S5
      - high
      - A core reset alone clears the ring FIFOs under a register request
        already taken, and the requester never gets an answer.
      - The ring side keeps unanswered tags in ``ring_clk`` flops and answers
        requests lost to a core reset with error.
-     - ``resets``, planned
+     - ``resets`` passes (core reset with four register reads in flight)
    * - S6
      - high
      - A line held in one slice is pushed to another consumer. Both slices then
        own a copy.
      - Producers push a held line again only to its consumer. The top discards
        a second SNOOP_DATA.
-     - ``msg`` passes, ``random`` planned
+     - ``msg`` passes with the rule and fails without it, ``random`` keeps
+       the rule
 
 Row S6 was not found by a review. The message model found it with its
 environment allowed to push a held line to any consumer, and that run stops on
