@@ -2,7 +2,7 @@
 Glasgow-PSB integration notes
 =============================
 
-Glasgow-PSB is placed once in each cluster, 594 x 237 um, with its long north
+Glasgow-PSB is placed once in each cluster, 604 x 237.5 um, with its long north
 edge under the four consumer cores and its south edge facing the mesh router.
 Each consumer's load and pop ports sit on the north edge above that consumer's
 slice. Mesh, snoop, clock, reset and scan pins are on the south edge with
@@ -103,7 +103,7 @@ The slice abstract
 
 The slice is hardened once and placed four times, ``u_slice0`` to
 ``u_slice3``, west to east at a pitch of 146 um, all R0. Its abstract has the
-136 x 175 um outline, obstructions on M1 to M6, signal pins on M3 and M5 along
+138.5 x 175.5 um outline, obstructions on M1 to M6, signal pins on M3 and M5 along
 the north and south edges, ``core_clk`` at the middle of the south edge, and
 supply pins on M6. The top routes over the slices on M7 only.
 

@@ -356,20 +356,20 @@ Floorplan
      - Size (um)
      - Contents
    * - die
-     - 594 x 237
+     - 604 x 237.5
      -
    * - north strip
-     - 594 x 8
+     - 604 x 8
      - consumer port buffers and the four pop buffers
    * - slice row
-     - four slices of 136 x 175, channels 10 wide
+     - four slices of 138.5 x 175.5, channels 10 wide
      - slices 0 to 3 from west to east, all R0, clock pin at the middle of each
        slice's south edge
    * - west and east edge strips
      - 10 wide
      - the pop paths of consumers 0 and 3
    * - south strip
-     - 594 x 54
+     - 604 x 54
      - ingress, gather and clock entry at the centre, a distributor stage under
        each slice pair, descriptor SRAM N under slice N, the ring node at the
        west end
@@ -377,21 +377,22 @@ Floorplan
 Slice and die
 -------------
 
-The outline below was drawn from the first estimate, made for 16 push entries.
-Cell area counts 14,500 scan flops at 0.3645 um2 and the other 10,500 cells at
-about 0.09 um2, plus 10% for the tree and repair, which gives
-(5,285 + 945) x 1.1 = 6,853 um2. At the partition utilization of 54% a slice
-then needs (6,853 + 5,969) / 0.54 = 23,744 um2.
+The first estimate, made for 16 push entries, counted 14,500 scan flops at
+0.3645 um2 and 10,500 other cells at about 0.09 um2, and gave a slice of
+136 x 175 um. The outline now comes from the first synthesis with 8 entries
+(runs/002). The slice's cells with scan flops and taps take 6,493 um2, and 10%
+more for the tree and repair makes 7,142 um2. At the partition utilization of
+54% a slice then needs (7,142 + 5,969) / 0.54 = 24,280 um2. At a width of 0.79
+of the height this gives 138.5 x 175.5 um (24,307 um2), and the placed slice
+is 53.3% full.
 
 The south strip keeps 54 um, a descriptor SRAM of 33.6 um with a band of rows
 above it for the mesh-side logic and the buses. The die is 4w + 50 wide (four
 slices, three channels and two edge strips of 10 um) and h + 62 tall (the slice
-height plus the 8 um north strip and the south strip). With w = 23,744 / h, the
-2.5:1 outline gives 2.5 h\ :sup:`2` + 105 h - 94,976 = 0, so h = 175 um and
-w = 135.7, rounded to 136 um. The die is then 4 x 136 + 50 = 594 um by
-175 + 62 = 237 um, a ratio of 2.51. A slice of 136 x 175 um is 53.9% full. Both
-sizes are redrawn from the first synthesis, and a change of 1,000 flops moves a
-slice by about 740 um2.
+height plus the 8 um north strip and the south strip), so 4 x 138.5 + 50 = 604 um
+by 175.5 + 62 = 237.5 um, a ratio of 2.54. Both sizes are redrawn whenever the
+synthesized area moves, and a change of 1,000 flops moves a slice by about
+740 um2.
 
 Inside a slice the four data SRAMs fill the north 84 um in two facing pairs,
 the left one of each pair mirrored (MY) so that both face a logic channel
@@ -436,7 +437,7 @@ Pins
      - Ports
    * - top, north
      - 952
-     - per consumer 172 load and 66 pop pins, within the 136 um above its
+     - per consumer 172 load and 66 pop pins, within the 138.5 um above its
        slice (one pin every 0.57 um)
    * - top, south
      - 762
@@ -455,8 +456,8 @@ Pins
      - 739
      - every other slice port and ``core_clk`` at the middle
 
-The slice's 739 south pins take one pin every 0.184 um of its 136 um edge, so
-they alternate between M3 and M5, about 0.37 um apart on each layer.
+The slice's 739 south pins take one pin every 0.187 um of its 138.5 um edge, so
+they alternate between M3 and M5, about 0.375 um apart on each layer.
 
 Slice port budgets
 ------------------
