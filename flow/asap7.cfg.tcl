@@ -37,6 +37,7 @@ proc macro_libs {masters} {
   global lib_dir
   return [lmap master $masters { list $lib_dir/$master.lib }]
 }
+set sram_clock_pins {clk rclk wclk}
 proc macro_lefs {masters} {
   global lef_dir
   return [lmap master $masters { list $lef_dir/$master.lef }]
@@ -48,9 +49,20 @@ set cell_lefs [lmap tag $vt_flavours { list $lef_dir/asap7sc7p5t_28_${tag}_1x_22
 set site_name asap7sc7p5t
 set row_height 0.27
 
-# Wire values and routing tracks
+# Wire values, extraction rules and routing tracks
 set rc_script $platform_dir/setRC.tcl
+set extraction_rules $platform_dir/rcx_patterns.rules
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
+
+# The kit's layer values give M8 and M9 no resistance, which stops the drop analysis of
+# a grid on them; these are the extraction rules' values.
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Cell layouts and the GDS layer map
+# The SRAM macros have no layout, and stay empty cells in a merged GDS.
+set cell_gds [lmap tag $vt_flavours { list $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds }]
+set layer_map_tech $platform_dir/KLayout/asap7.lyt
+set gds_empty_cells {fakeram.*|fakeregfile.*}
 
 # Cells kept out of the netlist
 # The fractional sizes follow the kit's own choice. DFFHQx4 has no scan twin, and the
@@ -70,3 +82,13 @@ set scan_twins {
 set lockup_latch DLLx1
 set tap_cell TAPCELL_ASAP7_75t_L
 set port_buffer BUFx4_ASAP7_75t_L
+
+# Row fill
+# Each flavour fills next to its own cells. Decaps go first and single-site fillers
+# last, so that every gap in a row closes.
+set fill_cells {}
+foreach tag $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}

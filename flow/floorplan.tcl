@@ -7,6 +7,7 @@ source flow/open.tcl
 read_physical_views
 read_verilog $build_dir/synth/$design.v
 link_design $design
+tool_settings
 read_timing_setup
 
 # Die, core and rows
@@ -25,6 +26,57 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
+# Place of the first signal pin on a layer of each direction, from the placed
+# macro's origin: {layer offset} for x from the vertical pins and for y from the
+# horizontal ones
+proc pin_offsets {master_db orient} {
+  set width [$master_db getWidth]
+  set height [$master_db getHeight]
+  set offsets [dict create]
+  foreach mterm [$master_db getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$orient in {MY R180}} {
+          set centre_x [expr {$width - $centre_x}]
+        }
+        if {$orient in {MX R180}} {
+          set centre_y [expr {$height - $centre_y}]
+        }
+        if {[$layer getDirection] eq "VERTICAL" && ![dict exists $offsets x]} {
+          dict set offsets x [list $layer $centre_x]
+        }
+        if {[$layer getDirection] eq "HORIZONTAL" && ![dict exists $offsets y]} {
+          dict set offsets y [list $layer $centre_y]
+        }
+      }
+    }
+  }
+  return $offsets
+}
+
+# Shift of a coordinate by whole steps, the fewest, that puts a pin on its layer's tracks
+proc track_shift {block axis coordinate offset layer step low high} {
+  set grid [$block findTrackGrid $layer]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count pitch
+  } else {
+    lassign [$grid getGridPatternY 0] origin count pitch
+  }
+  foreach k {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set moved [expr {$coordinate + $k * $step}]
+    if {$moved < $low || $moved > $high} continue
+    if {($moved + $offset - $origin) % $pitch == 0} {
+      return [expr {$k * $step}]
+    }
+  }
+  error "floorplan: no shift puts [$layer getName] pins on their tracks"
+}
+
 foreach master [dict keys $macro_slots] {
   set slots [dict get $macro_slots $master]
   set master_db [[ord::get_db] findMaster $master]
@@ -51,6 +103,25 @@ foreach master [dict keys $macro_slots] {
     }
     if {$y < $core_y0 - 1e-6} {
       set y [expr {$y + $row_height}]
+    }
+
+    # Move by whole sites and rows until the pins lie on the routing tracks, or the
+    # router finds no way into them
+    set offsets [pin_offsets $master_db $orient]
+    foreach axis {x y} {
+      if {![dict exists $offsets $axis]} continue
+      lassign [dict get $offsets $axis] layer offset
+      if {$axis eq "x"} {
+        set step [expr {round($site_width * $dbu)}]
+        set shift [track_shift $block x [expr {round($x * $dbu)}] $offset $layer $step \
+          [expr {round($core_x0 * $dbu)}] [expr {round(($core_x1 - $width) * $dbu)}]]
+        set x [expr {$x + $shift / double($dbu)}]
+      } else {
+        set step [expr {round($row_height * $dbu)}]
+        set shift [track_shift $block y [expr {round($y * $dbu)}] $offset $layer $step \
+          [expr {round($core_y0 * $dbu)}] [expr {round(($core_y1 - $height) * $dbu)}]]
+        set y [expr {$y + $shift / double($dbu)}]
+      }
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     set inst [$block findInst $name]

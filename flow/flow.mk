@@ -5,7 +5,7 @@ TOP_BUILD := $(BUILD)/psb_top
 RTL_COMMON := rtl/psb_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
 RTL_psb_slice := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
 RTL_psb_top := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
-LAYOUT_COMMON := flow/open.tcl flow/asap7.cfg.tcl
+LAYOUT_COMMON := flow/open.tcl flow/asap7.cfg.tcl $(PNR_INPUTS)
 SLICE_VIEWS := $(SLICE_BUILD)/abstract/psb_slice.lef $(foreach corner,SS TT FF,$(SLICE_BUILD)/abstract/psb_slice_$(corner).lib)
 BLOCK_VIEWS_psb_slice :=
 BLOCK_VIEWS_psb_top := $(SLICE_VIEWS)
@@ -65,20 +65,61 @@ $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/pdn.odb flow/place.tcl flow/scan_stitc
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
 	$$(call run_step,$(1),place,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/place.tcl)
 
+$(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/scan_reorder.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
+	$$(stamp_inputs)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
+	$$(call run_step,$(1),cts,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/cts.tcl)
+
+$(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
+	$$(stamp_inputs)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
+	$$(call run_step,$(1),route,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/route.tcl)
+
+$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/route.odb flow/final.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
+	$$(stamp_inputs)
+
+# The layout, netlist and parasitics of a level, and its clock and timing reports
+$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v &: $(BUILD)/$(1)/final.inputs
+	$$(call run_step,$(1),final,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/final.tcl)
+
+$(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/final/$(1).def scripts/merge_gds.py $(GDS_BLOCKS_$(1)) FORCE
+	$$(stamp_inputs)
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/gds.inputs
+	$$(call run_step,$(1),gds,$(call GDS_MERGE,$(1)))
+
+$(BUILD)/$(1)/views.inputs: $(BUILD)/$(1)/route.odb flow/abstract.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
+	$$(stamp_inputs)
+
+# Abstract and timing views of a routed level, each corner in a session of its own
+$(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views.inputs
+	$$(call run_step,$(1),abstract_SS,CORNER=SS DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/abstract.tcl)
+	$$(call run_step,$(1),abstract_TT,CORNER=TT DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/abstract.tcl)
+	$$(call run_step,$(1),abstract_FF,CORNER=FF DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/abstract.tcl)
+
 endef
+
+# GDS merge in KLayout, with the kit's layer map and cell layouts
+# The top takes the slice's GDS for each of its four copies.
+GDS_MERGE = klayout -b -r scripts/merge_gds.py -rd design=$(1) -rd build_dir=$(BUILD)/$(1)
+GDS_BLOCKS_psb_slice :=
+GDS_BLOCKS_psb_top := $(SLICE_BUILD)/final/psb_slice.gds
 
 $(eval $(call level_stages,psb_slice))
 $(eval $(call level_stages,psb_top))
 
-# Slice views for the top
-$(SLICE_BUILD)/abstract.inputs: $(SLICE_BUILD)/place.odb flow/abstract.tcl flow/psb_slice.cfg.tcl constraints/psb_slice.sdc $(LAYOUT_COMMON) FORCE
-	$(stamp_inputs)
-
-# Each corner's view is written in a session of its own.
-$(SLICE_VIEWS) &: $(SLICE_BUILD)/abstract.inputs
-	$(call run_step,psb_slice,abstract_SS,CORNER=SS DESIGN=psb_slice BUILD_DIR=$(SLICE_BUILD) $(PNR) flow/abstract.tcl)
-	$(call run_step,psb_slice,abstract_TT,CORNER=TT DESIGN=psb_slice BUILD_DIR=$(SLICE_BUILD) $(PNR) flow/abstract.tcl)
-	$(call run_step,psb_slice,abstract_FF,CORNER=FF DESIGN=psb_slice BUILD_DIR=$(SLICE_BUILD) $(PNR) flow/abstract.tcl)
+# Bump feed points of the top for the sign-off's drop analysis
+# The configuration file in signoff/ is written again only when the points change.
+bump-sources: $(TOP_BUILD)/pdn.odb
+	DESIGN=psb_top BUILD_DIR=$(TOP_BUILD) OUTPUT=$(TOP_BUILD)/psb_top.sources.toml $(PNR) scripts/bump_sources.tcl
+	@if cmp -s $(TOP_BUILD)/psb_top.sources.toml signoff/psb_top.sources.toml; then \
+	  echo "bump-sources: signoff/psb_top.sources.toml is up to date"; \
+	else \
+	  cp $(TOP_BUILD)/psb_top.sources.toml signoff/psb_top.sources.toml; \
+	  echo "bump-sources: wrote signoff/psb_top.sources.toml"; \
+	fi
 
 # Floorplan and scan targets of the placed design
 # The check must fail on each bad copy of the settings, which is made from the real one.
@@ -124,10 +165,21 @@ check-floorplan-bad: $(SLICE_BUILD)/place.odb
 # Targets by level
 synth-slice: $(SLICE_BUILD)/synth/psb_slice.v
 place-slice: $(SLICE_BUILD)/place.odb
+cts-slice: $(SLICE_BUILD)/cts.odb
+route-slice: $(SLICE_BUILD)/route.odb
+final-slice: $(SLICE_BUILD)/final/psb_slice.def
+views-slice: $(SLICE_VIEWS)
 synth-top: $(TOP_BUILD)/synth/psb_top.v
 place-top: $(TOP_BUILD)/place.odb
+cts-top: $(TOP_BUILD)/cts.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final/psb_top.def
+views-top: $(TOP_BUILD)/abstract/psb_top.lef
 place: place-slice place-top
+gds: $(SLICE_BUILD)/final/psb_slice.gds $(TOP_BUILD)/final/psb_top.gds
 
 FORCE:
 
-.PHONY: FORCE synth-slice place-slice synth-top place-top place check-floorplan-slice check-floorplan-top check-floorplan-bad
+.PHONY: bump-sources
+.PHONY: FORCE synth-slice place-slice cts-slice route-slice final-slice views-slice synth-top place-top cts-top route-top final-top views-top place gds
+.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-bad

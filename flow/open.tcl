@@ -16,9 +16,31 @@ source $settings
 file mkdir $build_dir/reports
 puts "stage $stage of $design, settings $settings"
 
-# Liberty at one corner, SS unless the stage names another
-foreach lib [concat [kit_libs $corner] [macro_libs $level_macros] [lmap view $block_views { dict get $view lib }]] {
-  read_liberty $lib
+# Liberty at the stage's corners, SS alone unless the stage names others
+# A stage that repairs hold names several corners, and each gets its own libraries.
+if {![info exists corners]} {
+  set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach lib_corner $corners {
+  foreach lib [concat [kit_libs $lib_corner] [macro_libs $level_macros] [lmap view $block_views { dict get $view libs $lib_corner }]] {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $lib_corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
+}
+
+# Settings of the layout tool's own, which the tool bindings name, once the design is
+# loaded; they may add options of its own to the extraction
+set extraction_options {}
+proc tool_settings {} {
+  if {[info exists ::env(PNR_SETTINGS)]} {
+    source $::env(PNR_SETTINGS)
+  }
 }
 
 # Physical views for a stage that starts from the netlist

@@ -3,6 +3,7 @@
 set stage pdn
 source flow/open.tcl
 read_db $build_dir/floorplan.odb
+tool_settings
 read_timing_setup
 
 # Supply nets on every cell

@@ -3,6 +3,7 @@
 set stage place
 source flow/open.tcl
 read_db $build_dir/pdn.odb
+tool_settings
 read_timing_setup
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -14,8 +15,61 @@ source flow/scan_stitch.tcl
 global_connect
 read_sdc constraints/$design.sdc
 
+# Buffer each port that meets logic
+# Ports that meet only registers, clock gates, buffers or a slice's pins keep their net:
+# at the top a buffer on each consumer port would add about 950 cells to the north strip.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ni {INPUT OUTPUT}} continue
+  set meets_logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(SDF|DFF|DLL|ICG|BUF|INV|TIE)} [$master getName]]} {
+      set meets_logic 1
+    }
+  }
+  if {!$meets_logic} continue
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$buffered"]
+  set inner [odb::dbNet_create $block "port_net_$buffered"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "place: $buffered ports that meet logic buffered"
+
+# Room beside the cells of crowded units
+foreach padding $place_padding {
+  lassign $padding pattern sites
+  set padded [lmap inst [$block getInsts] {
+    if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+    $inst getName
+  }]
+  if {![llength $padded]} {
+    error "place: padding pattern $pattern matches no instance"
+  }
+  set_placement_padding -instances [get_cells $padded] -left $sites -right $sites
+  puts "place: [llength $padded] instances of $pattern padded by $sites sites"
+}
+
 # Timing-driven placement with the chains in
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$place_options
 
 # Repair slew, load and fanout, then setup
 estimate_parasitics -placement

@@ -67,10 +67,13 @@ set pin_keepout_margin 1.0
 set tap_distance 25
 
 # Power grid
-# M1 rails with M2 over them, then M5 and M6 straps. The M5 straps pass over the SRAMs
-# and join their M4 supply pins through the SRAMs' own grids. The M6 straps are the slice's supply pins for the top, whose
-# M8 straps lie over them: VDD and VSS alternate every 2.7 um, on the same pitch and
-# offset as the top's own M6, and the slice's origin sits on that pitch.
+# M1 rails with M2 over them, then M5 and M6 straps. The M6 straps are the slice's
+# supply pins for the top, whose M8 straps lie over them: VDD and VSS alternate every
+# 2.7 um, on the same pitch and offset as the top's own M6, and the slice's origin sits
+# on that pitch.
+# The SRAMs' own grids put M5 straps every 1.08 um over their M4 supply pins and join
+# them to M6. With the core's M5 straps alone, 5.4 um apart, a tag SRAM dropped 1.4%,
+# against the slice's 0.8%.
 # A strap is a layer, width, spacing, pitch and offset in um; a link joins two layers.
 set grid_pin_layers {M6}
 set rail_layers {M1 M2}
@@ -81,7 +84,7 @@ set core_straps {
 }
 set core_links {{M1 M2} {M2 M5} {M5 M6}}
 set macro_grids {
-  {name sram cells {fakeram.*} halo 2.0 straps {} links {{M4 M5}}}
+  {name sram cells {fakeram.*} halo 2.0 straps {{M5 0.12 0.072 1.08 0.3}} links {{M4 M5} {M5 M6}}}
 }
 
 # Routing layers
@@ -90,6 +93,8 @@ set clock_layers M4-M6
 
 # Placement
 set place_density 0.62
+set place_options {}
+set place_padding {}
 set setup_margin 20
 
 # Scan
@@ -103,3 +108,23 @@ set scan_enable_port scan_en
 set scan_port_clock core_clk
 set sync_first_stage {*stage1*}
 set block_chains 0
+
+# Clock tree
+# LVT buffers on M5 trunks. The slice states one insertion delay from its clock pin,
+# which the top balances to: the mean at its registers at SS, as this tree gives it. Its
+# skew is a share of the 100 ps that both levels share.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_insertion_stated 225
+set hold_margin 8
+
+# Routing
+# Global routing leaves a quarter of each layer to the detailed router's pin access and
+# vias. The detailed router's result depends on its thread count, which stays fixed.
+set route_adjustments {{M2-M6 0.25}}
+set route_setup_margin 10
+set route_threads 8

@@ -1,23 +1,29 @@
 # Top level settings
 
 # Views
-# The four slices are the placed slice's abstract and its timing view at the session's corner.
+# The four slices are the routed slice's abstract and its timing view at each corner.
 set level_macros {fakeregfile_128x64}
 set slice_views [file join [file dirname $build_dir] psb_slice abstract]
-set block_views [list [dict create lef $slice_views/psb_slice.lef lib $slice_views/psb_slice_$corner.lib]]
+set block_views [list [dict create lef $slice_views/psb_slice.lef \
+  libs [dict create SS $slice_views/psb_slice_SS.lib TT $slice_views/psb_slice_TT.lib FF $slice_views/psb_slice_FF.lib] \
+  gds [file join [file dirname $build_dir] psb_slice final psb_slice.gds]]]
 
 # Floorplan
-# Four slices in a row along the north edge under an 8 um strip, 10 um channels and
-# edge strips, and the south strip below them: 604 x 237.5 um for the slice's 138.5 x
+# Four slices in a row along the north edge under a 13.5 um strip, 10 um channels and
+# edge strips, and the south strip below them: 604 x 253.8 um for the slice's 138.5 x
 # 175.5 um.
+# The strips are taller than the first 8 and 54 um because global routing overflowed
+# both: the pop buffers' wires crowd the north strip where the descriptor paths leave
+# the channels, and the slices' push and response buses crowd the middle of the south
+# strip, where only M2 to M6 run east and west.
 # The south strip's height puts each slice's origin on the 5.4 um pitch of the M6 and
 # M8 straps. The top has no utilization target of its own.
 set slice_width 138.5
 set slice_height 175.5
-set north_strip 8.0
+set north_strip 13.5
 set edge_strip 10.0
 set channel 10.0
-set south_strip 54.0
+set south_strip 64.8
 set die_width [expr {2 * $edge_strip + 4 * $slice_width + 3 * $channel}]
 set die_height [expr {$north_strip + $slice_height + $south_strip}]
 set core_margin 0.54
@@ -25,7 +31,10 @@ set utilization_target {}
 
 # Macros
 # Slices west to east, all R0. Descriptor SRAM N stands under slice N, below the slice's
-# descriptor pins, with its pins facing west into the south strip.
+# descriptor pins, with its pins facing west into the south strip. The east one stands
+# 5.4 um further west: at 120 um its pin edge lay under a VSS strap of M9, and the
+# router left 320 to 400 violations along that edge in each of three runs, and none
+# with the SRAM 5.4 um to either side.
 set macro_halo 2.0
 set ring_under_slice 120.0
 set ring_gap 4.0
@@ -36,7 +45,8 @@ dict set macro_slots psb_slice [lmap n {0 1 2 3} {
   list left [expr {$slice_left + $n * $slice_pitch}] bottom [expr {$south_strip - $core_margin}] R0
 }]
 dict set macro_slots fakeregfile_128x64 [lmap n {0 1 2 3} {
-  list left [expr {$slice_left + $n * $slice_pitch + $ring_under_slice}] top [expr {$north_strip + $slice_height + $ring_gap - $core_margin}] R0
+  set under [expr {$n == 3 ? $ring_under_slice - 5.4 : $ring_under_slice}]
+  list left [expr {$slice_left + $n * $slice_pitch + $under}] top [expr {$north_strip + $slice_height + $ring_gap - $core_margin}] R0
 }]
 
 # Regions
@@ -98,12 +108,28 @@ set macro_grids {
   {name rings cells {fakeregfile.*} halo 2.0 straps {{M5 0.12 0.072 2.16 0.6}} links {{M4 M5} {M5 M6}}}
 }
 
+# Bumps
+# The supplies enter through bumps of 16 um on the M9 straps, each rail's bumps 50 um
+# apart and the two rails' rows 25 um apart in x. A bump feeds every strap of its net
+# under it, at points 4 um apart along each strap.
+set bump_layer M9
+set bump_size 16.0
+set bump_pitch 50.0
+set bump_first {27.0 27.0}
+set bump_point_step 4.0
+
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Placement
 set place_density 0.55
+set place_options {}
+
+# Keep two free sites beside each pop buffer cell: packed to the density target, the pop
+# buffers' own wires overfilled the north strip (468 of the router's 901 violations
+# there with padding, 542 of 1,215 without).
+set place_padding {{gen_consumer?*u_pop/* 2}}
 set setup_margin 20
 
 # Scan
@@ -117,3 +143,24 @@ set scan_enable_port scan_en
 set scan_port_clock core_clk
 set sync_first_stage {*stage1*}
 set block_chains 8
+
+# Clock tree
+# The slices' clock pins are sinks whose timing view carries their own insertion delay,
+# so the tree balances the top's registers and descriptor SRAMs to the slices' registers.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 24
+# The bound includes the reserve that the builder keeps for cells and routing, about
+# 60 ps here: at 30 ps nothing was left for the tree itself, which then came out with
+# 106 ps of skew, against 55 ps at a bound of 50.
+set clock_max_skew 50
+set clock_max_slew 60
+set hold_margin 8
+
+# Routing
+# Global routing leaves a quarter of M2 and M3 to pin access, and less of the upper
+# layers, which carry the buses along the south strip.
+set route_adjustments {{M2-M3 0.25} {M4-M7 0.15}}
+set route_setup_margin 10
+set route_threads 8

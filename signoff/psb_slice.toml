@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/psb_slice/synth/psb_slice.v"
-def = "build/psb_slice/psb_slice.placed.def"
+def = "build/psb_slice/final/psb_slice.def"
 gds = "build/psb_slice/final/psb_slice.gds"
 
 [[mode]]

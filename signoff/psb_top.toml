@@ -1,11 +1,11 @@
 # Glasgow-PSB top level
-include = "signoff/psb_top.limits.toml"
+include = ["signoff/psb_top.limits.toml", "signoff/psb_top.sources.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/psb_top/synth/psb_top.v"
-def = "build/psb_top/psb_top.placed.def"
+def = "build/psb_top/final/psb_top.def"
 gds = "build/psb_top/final/psb_top.gds"
 
 [[mode]]
