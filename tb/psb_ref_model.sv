@@ -151,6 +151,7 @@ class psb_ref_model;
   longint        mo_first;
 
   out_record_t   out_log[$];
+  bit            last_hit[bit [33:0]];
   longint        number_accepted[8];
   longint        number_freed[8];
 
@@ -216,6 +217,7 @@ class psb_ref_model;
     epoch++;
     lines.delete();
     line_requests.delete();
+    last_hit.delete();
     for (int c = 0; c < 4; c++) begin
       for (int s = 0; s < 64; s++) set_pushes[c][s].delete();
       loads[c].delete();
@@ -445,6 +447,7 @@ class psb_ref_model;
     if (latency != 5) fail($sformatf("consumer %0d load answered %0d cycles after acceptance", c, latency));
     line = request.addr[39:6];
     chunk = int'(request.addr[5:4]);
+    last_hit[line] = hit;
     if (request.floor_uid != 0) required_hits++;
     if (hit) begin
       hits[c]++;
@@ -845,6 +848,11 @@ class psb_ref_model;
   endfunction
 
   // Queries for directed tests
+
+  // Whether the last load of a line hit.
+  function bit hit_last(bit [33:0] line);
+    return last_hit.exists(line) && last_hit[line];
+  endfunction
 
   function int newest_uid(bit [33:0] line);
     if (!lines.exists(line)) return 0;

@@ -10,6 +10,7 @@ module psb_tb;
     bit           reserved;
     int           consumer;
     int           producer;
+    int           pause;
   } mesh_flit_t;
 
   typedef struct {
@@ -236,6 +237,12 @@ module psb_tb;
   int            arm_snoop_uid;
   bit [33:0]     arm_snoop_line;
 
+  int            snoops_taken = 0;
+  int            timed_uid[4];
+  int            timed_delay[4];
+  bit [33:0]     timed_line[4];
+  longint        timed_at[4];
+
   // measurement window
   bit            window_on = 0;
   longint        window_cycles = 0;
@@ -338,6 +345,7 @@ module psb_tb;
     flit.reserved = reserve;
     flit.consumer = c;
     flit.producer = p;
+    flit.pause = 0;
     flit.side = side_of(PUSH_KIND, 1'b0, p, c, line, 16'(uid));
     flit.side[63:62] = junk_inputs ? 2'(rng.next()) : 2'b00;
     flit.data = data[255:0];
@@ -355,6 +363,7 @@ module psb_tb;
     flit.reserved = 0;
     flit.consumer = c;
     flit.producer = node;
+    flit.pause = 0;
     flit.side = side_of(REFILL_KIND, 1'b0, node, c, line, 16'(rng.next()));
     flit.side[63:62] = 2'(rng.next());
     flit.data = rng.wide();
@@ -366,6 +375,7 @@ module psb_tb;
     flit.reserved = 0;
     flit.consumer = 0;
     flit.producer = 0;
+    flit.pause = 0;
     flit.side = side;
     flit.data = data;
     mesh_queue.push_back(flit);
@@ -526,6 +536,8 @@ module psb_tb;
         load_generator[c] = LOAD_NONE;
         load_queue[c].delete();
         load_presenting[c] = 0;
+        timed_uid[c] = 0;
+        timed_at[c] = -1;
         for (int p = 0; p < 64; p++) reserved[c][p] = 0;
       end
       out_was_stalled = 0;
@@ -577,6 +589,18 @@ module psb_tb;
           arm_snoop = 0;
           snoop_queue.push_back(arm_snoop_line);
         end
+        if (timed_uid[head.consumer] != 0 && int'(head.side[61:46]) == (timed_uid[head.consumer] & 16'hFFFF)) begin
+          timed_uid[head.consumer] = 0;
+          timed_at[head.consumer] = cycle + timed_delay[head.consumer];
+        end
+      end
+    end
+
+    // a load offered a set number of cycles after a push's second flit
+    for (int c = 0; c < 4; c++) begin
+      if (timed_at[c] == cycle) begin
+        load(c, timed_line[c], ANY);
+        timed_at[c] = -1;
       end
     end
 
@@ -584,6 +608,7 @@ module psb_tb;
     if (snoop_valid && snoop_ready === 1'b1) begin
       void'(snoop_queue.pop_front());
       snoop_presenting = 0;
+      snoops_taken++;
       model.snoop_accept(snoop_addr[39:6]);
     end
 
@@ -627,7 +652,8 @@ module psb_tb;
     // mesh in
     if (!mesh_presenting) begin
       if (mesh_queue.size() == 0) generate_mesh_in();
-      if (mesh_queue.size() > 0 && !rng.chance(mesh_gap_pct)) mesh_presenting = 1;
+      if (mesh_queue.size() > 0 && mesh_queue[0].pause > 0) mesh_queue[0].pause--;
+      else if (mesh_queue.size() > 0 && !rng.chance(mesh_gap_pct)) mesh_presenting = 1;
     end
     mesh_in_valid <= mesh_presenting;
     if (mesh_presenting) begin
@@ -900,6 +926,17 @@ module psb_tb;
   task automatic push_line(int c, bit [33:0] line);
     int uid;
     push(c, line, uid);
+  endtask
+
+  task automatic push_from(input int c, input bit [33:0] line, input int p, output int uid);
+    int waited;
+    waited = 0;
+    while (model.credits_free(c, p) - reserved[c][p] <= 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited == 20000) fail($sformatf("consumer %0d producer %0d: no credit came back for 20000 cycles", c, p));
+    end
+    uid = enqueue_push(c, line, p, 1);
   endtask
 
   task automatic load(int c, bit [33:0] line, int outcome);
@@ -1877,8 +1914,158 @@ module psb_tb;
     quiesce(6000, "R8");
   endtask
 
+  // The index-th order of the four ways, counting the orders lexically.
+  function automatic void use_order(input int index, output int order[4]);
+    int left[$];
+    int rest;
+    int pick;
+    int size;
+    left = '{0, 1, 2, 3};
+    rest = index;
+    size = 6;
+    for (int k = 0; k < 4; k++) begin
+      pick = rest / size;
+      rest = rest % size;
+      order[k] = left[pick];
+      left.delete(pick);
+      if (k < 3) size = size / (3 - k);
+    end
+  endfunction
+
+  // New lines evict the loaded ways of a set first, least recently used
+  // first, and then the others in the order of their last writes. Every set
+  // from 10 up, in every consumer, is taken twice after the first fill. Loads
+  // of three ways set an order, and four new lines must evict those three in
+  // it and then the fourth. Overwrites of three ways then set a write order,
+  // which four more new lines must follow. A set takes a different pair of
+  // orders in each consumer.
+  localparam int FIRST_ORDER_SET = 10;
+
+  task automatic case_replacement_orders();
+    int load_order[4];
+    int write_order[4];
+    bit [33:0] in_way[4][64][4];
+    bit [33:0] line;
+    longint last_out;
+    bit in_order;
+    int waited;
+    $display("[%0.1f ns] case: replacement orders set by loads, then by writes, in sets %0d to 63", now_ns(), FIRST_ORDER_SET);
+    for (int s = FIRST_ORDER_SET; s < 64; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        use_order((5 * s + 1 + 7 * c) % 24, load_order);
+        for (int k = 0; k < 3; k++) load(c, fill_line(c, s, load_order[k]), HIT);
+      end
+    end
+    waited = 0;
+    while ((load_queue[0].size() + load_queue[1].size() + load_queue[2].size() + load_queue[3].size() > 0) && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(waited < 2000, "replacement orders: the loads were not taken within 2000 cycles");
+    wait_cycles(10);
+
+    // new lines after the loads
+    for (int s = FIRST_ORDER_SET; s < 64; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int c = 0; c < 4; c++) begin
+          use_order((5 * s + 1 + 7 * c) % 24, load_order);
+          line = new_line(c, s);
+          in_way[c][s][load_order[k]] = line;
+          push_line(c, line);
+        end
+      end
+    end
+    quiesce(12000, "replacement orders");
+    for (int s = FIRST_ORDER_SET; s < 64; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        use_order((5 * s + 1 + 7 * c) % 24, load_order);
+        in_order = 1;
+        last_out = -1;
+        for (int k = 0; k < 4; k++) begin
+          line = fill_line(c, s, load_order[k]);
+          if (model.count_out(line, WRITEBACK) != 1 || model.out_cycle(line, WRITEBACK) <= last_out) in_order = 0;
+          last_out = model.out_cycle(line, WRITEBACK);
+        end
+        check(in_order, $sformatf("replacement: consumer %0d set %0d did not evict the ways loaded in the order %0d%0d%0d, then way %0d",
+                                  c, s, load_order[0], load_order[1], load_order[2], load_order[3]));
+      end
+    end
+
+    // overwrites, then new lines again
+    for (int s = FIRST_ORDER_SET; s < 64; s++) begin
+      for (int k = 1; k < 4; k++) begin
+        for (int c = 0; c < 4; c++) begin
+          use_order((s + 5 * c) % 24, write_order);
+          push_line(c, in_way[c][s][write_order[k]]);
+        end
+      end
+      for (int k = 0; k < 4; k++) for (int c = 0; c < 4; c++) push_line(c, new_line(c, s));
+    end
+    quiesce(12000, "replacement orders");
+    for (int s = FIRST_ORDER_SET; s < 64; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        use_order((s + 5 * c) % 24, write_order);
+        in_order = 1;
+        last_out = -1;
+        for (int k = 0; k < 4; k++) begin
+          line = in_way[c][s][write_order[k]];
+          if (model.count_out(line, WRITEBACK) != 1 || model.out_cycle(line, WRITEBACK) <= last_out) in_order = 0;
+          last_out = model.out_cycle(line, WRITEBACK);
+        end
+        check(in_order, $sformatf("replacement: consumer %0d set %0d did not evict its ways in the written order %0d%0d%0d%0d",
+                                  c, s, write_order[0], write_order[1], write_order[2], write_order[3]));
+      end
+    end
+  endtask
+
+  // A load hit sets its way's loaded flag even when a push writes another way
+  // of the set just after the load's SRAM read. The load follows the push's
+  // second flit at a run of delays, so that one of them meets the write. A new
+  // line must then evict the loaded way, or the oldest way if the load missed.
+  localparam int HIT_WAY[4] = '{2, 3, 1, 2};
+  localparam int WRITE_WAY[4] = '{3, 2, 3, 0};
+  localparam int FIRST_DELAY = 4;
+  localparam int HIT_TRIAL_SET = 16;
+
+  task automatic case_write_after_hit();
+    int uid;
+    int variant;
+    int hits;
+    bit [33:0] expected;
+    $display("[%0.1f ns] case: loads at %0d to %0d cycles after a push to another way of their set", now_ns(),
+             FIRST_DELAY, FIRST_DELAY + 3);
+    for (int trial = 0; trial < 16; trial++) begin
+      variant = trial % 4;
+      for (int c = 0; c < 4; c++) begin
+        timed_line[c] = fill_line(c, HIT_TRIAL_SET + trial, HIT_WAY[variant]);
+        timed_delay[c] = FIRST_DELAY + trial / 4;
+        push(c, fill_line(c, HIT_TRIAL_SET + trial, WRITE_WAY[variant]), uid);
+        timed_uid[c] = uid;
+      end
+      wait_cycles(40);
+    end
+    quiesce(4000, "write after hit");
+    for (int trial = 0; trial < 16; trial++) for (int c = 0; c < 4; c++) push_line(c, new_line(c, HIT_TRIAL_SET + trial));
+    quiesce(4000, "write after hit");
+    hits = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      variant = trial % 4;
+      for (int c = 0; c < 4; c++) begin
+        expected = fill_line(c, HIT_TRIAL_SET + trial, (WRITE_WAY[variant] == 0) ? 1 : 0);
+        if (model.hit_last(fill_line(c, HIT_TRIAL_SET + trial, HIT_WAY[variant]))) begin
+          hits++;
+          expected = fill_line(c, HIT_TRIAL_SET + trial, HIT_WAY[variant]);
+        end
+        check(model.count_out(expected, WRITEBACK) == 1,
+              $sformatf("write after hit: consumer %0d set %0d evicted another line than %h", c, HIT_TRIAL_SET + trial, expected));
+      end
+    end
+    $display("write after hit: %0d of 64 loads hit", hits);
+  endtask
+
   task automatic run_collide_a();
     fill_all();
+    case_replacement_orders();
     case_unread_survives();
     case_second_request();
     case_victim(1);
@@ -1892,15 +2079,151 @@ module psb_tb;
     check_registers();
   endtask
 
+  // Victims wait ready in every slice behind a held mesh out, and leave once
+  // it is released. The release moves by a cycle from burst to burst, so that
+  // writebacks start in both phases. Each new line evicts one line, and every
+  // writeback must leave before the slices go quiet.
+  task automatic case_writeback_bursts();
+    int writebacks;
+    $display("[%0.1f ns] case: eight bursts of writebacks held back, then released", now_ns());
+    for (int burst = 0; burst < 8; burst++) begin
+      writebacks = model.count_kind(WRITEBACK);
+      hold_mesh_out();
+      for (int c = 0; c < 4; c++) stuff(c, 6);
+      wait_mesh_in_sent(3000);
+      wait_cycles(30 + burst);
+      quiesce(3000, "writeback bursts");
+      check(model.count_kind(WRITEBACK) - writebacks == 24,
+            $sformatf("writeback bursts: %0d writebacks for 24 new lines in burst %0d", model.count_kind(WRITEBACK) - writebacks, burst));
+    end
+  endtask
+
+  // A slice whose channel has no free slot holds off every snoop. With mesh
+  // out held, its head push waits for a victim entry, and refill notices of a
+  // line that it never held take the other slots until mesh in stops.
+  task automatic case_channel_full(int c);
+    int stuck;
+    int waited;
+    int taken;
+    int high;
+    $display("[%0.1f ns] case: consumer %0d's channel full, snoops held off", now_ns(), c);
+    block_writebacks(c);
+    stuff(c, 3);
+    for (int i = 0; i < 10; i++) enqueue_refill(c, new_line(c, 14), 20 + i);
+    waited = 0;
+    stuck = 0;
+    while (stuck < 20 && waited < 1000) begin
+      @(negedge core_clk);
+      waited++;
+      if (mesh_queue.size() > 0 && mesh_in_ready === 1'b0) stuck++;
+      else stuck = 0;
+    end
+    check(stuck >= 20, $sformatf("channel full: mesh in never stopped for consumer %0d, case not reached", c));
+    taken = snoops_taken;
+    high = 0;
+    snoop_queue.push_back(new_line(c, 15));
+    repeat (40) begin
+      @(negedge core_clk);
+      if (snoop_ready !== 1'b0) high++;
+    end
+    check(high == 0 && snoops_taken == taken,
+          $sformatf("channel full: snoop_ready high in %0d cycles while consumer %0d's channel had no free slot", high, c));
+    quiesce(4000, "channel full");
+  endtask
+
+  // Refill notices and snoops flag a chain of pushes of one line, so that the
+  // flags land on the push entries in turn, each kind on every other entry.
+  // Misses fill the gather's buffer for the slice first, with mesh out held,
+  // so the first notice takes the line into a victim entry that cannot send,
+  // and every push of the line then waits for that entry, unwritten.
+  task automatic case_flag_chain(int c, int snoop_parity);
+    bit [33:0] line;
+    int uid;
+    int taken;
+    int waited;
+    int answers;
+    line = fill_line(c, 12, 3 - snoop_parity);
+    $display("[%0.1f ns] case: eight pushes of one line to consumer %0d flagged in turn, snoops on %s entries", now_ns(), c,
+             snoop_parity ? "odd" : "even");
+    hold_mesh_out();
+    for (int i = 0; i < 6; i++) enqueue_refill(c, new_line(c, 13), 40 + i);
+    wait_mesh_in_sent(500);
+    wait_cycles(30);
+    enqueue_refill(c, line, 50);
+    for (int i = 0; i < 8; i++) begin
+      push(c, line, uid);
+      if (i % 2 == snoop_parity) begin
+        taken = snoops_taken;
+        arm_snoop_uid = uid;
+        arm_snoop_line = line;
+        arm_snoop = 1;
+        waited = 0;
+        while (snoops_taken == taken && waited < 400) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        check(snoops_taken > taken, $sformatf("flag chain: the snoop behind push %0d of consumer %0d was not taken", i, c));
+      end else begin
+        enqueue_refill(c, line, 51 + i);
+      end
+    end
+    wait_cycles(60);
+    quiesce(4000, "flag chain");
+    answers = model.count_out(line, REFILL_DATA) + model.count_out(line, SNOOP_DATA);
+    $display("flag chain: %0d of 9 requests of consumer %0d answered with data", answers, c);
+    check(answers >= 7, $sformatf("flag chain: only %0d requests of consumer %0d were answered with data, case not reached", answers, c));
+    case_lines.push_back(line);
+  endtask
+
   task automatic run_collide_b();
     fill_all();
+    case_write_after_hit();
     case_out_of_order_snoops();
     case_set_overwritten();
     case_loads_every_cycle();
     case_stalled_consumer();
+    case_writeback_bursts();
+    for (int c = 0; c < 4; c++) case_channel_full(c);
+    for (int c = 0; c < 4; c++) for (int parity = 0; parity < 2; parity++) case_flag_chain(c, parity);
     quiesce(6000, "collide_b");
     sweep(case_lines, "collide_b");
     check_registers();
+  endtask
+
+  // A pop's decrement reaches the credit counter while the next push of the
+  // same producer waits between its two flits. That push is checked against
+  // the decremented count, so two more pushes then fit in the limit of 2.
+  task automatic case_pop_between_flits(int c);
+    int p;
+    int uid;
+    int waited;
+    int uids[$];
+    p = 50 + c;
+    $display("[%0.1f ns] regs: consumer %0d pops while producer %0d's next push waits between its flits", now_ns(), c, p);
+    pop_policy[c] = READY_HOLD;
+    push_from(c, fill_line(c, 24, 0), p, uid);
+    waited = 0;
+    while (pop_valid[c] !== 1'b1 && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(pop_valid[c] === 1'b1, $sformatf("pop between flits: consumer %0d was offered no descriptor", c));
+    push_from(c, fill_line(c, 25, 0), p, uid);
+    mesh_queue[mesh_queue.size() - 1].pause = 30;
+    waited = 0;
+    while (mesh_queue.size() > 1 && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(mesh_queue.size() == 1, $sformatf("pop between flits: the first flit of consumer %0d's push was not taken", c));
+    pop_policy[c] = READY_ALWAYS;
+    wait_popped(uid, 400, "pop between flits");
+    for (int i = 0; i < 2; i++) begin
+      push_from(c, fill_line(c, 26 + i, 0), p, uid);
+      uids.push_back(uid);
+    end
+    foreach (uids[i]) wait_popped(uids[i], 600, "pop between flits");
+    quiesce(2000, "pop between flits");
   endtask
 
   // Register map, ring forwarding and the counters
@@ -1973,6 +2296,30 @@ module psb_tb;
     for (int i = 0; i < 2; i++) push_line(1, fill_line(1, i + 16, 0));
     quiesce(2000, "ring base");
 
+    // Write two bases into every busy ring, each bit 0 in one and 1 in the other.
+    $display("[%0.1f ns] regs: a base written into every busy ring", now_ns());
+    for (int round = 0; round < 2; round++) begin
+      int waited;
+      logic [6:0] base;
+      for (int c = 0; c < 4; c++) pop_policy[c] = READY_HOLD;
+      for (int c = 0; c < 4; c++) push_line(c, fill_line(c, 20 + round, 1));
+      waited = 0;
+      while (pop_valid !== 4'hF && waited < 1000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      check(pop_valid === 4'hF, "busy ring base: a consumer was offered no descriptor");
+      for (int c = 0; c < 4; c++) begin
+        base = (round == 0) ? (7'h55 ^ 7'(c)) : ~(7'h55 ^ 7'(c));
+        reg_write(REG_RING_BASE + 16'(c), 16'(base));
+        model.set_ring_base(c, int'(base));
+      end
+      release_ports();
+      quiesce(2000, "busy ring base");
+      for (int c = 0; c < 4; c++) push_line(c, fill_line(c, 22 + round, 1));
+      quiesce(2000, "busy ring base");
+    end
+
     $display("[%0.1f ns] regs: hit and miss counters", now_ns());
     for (int i = 0; i < 3; i++) load(1, fill_line(1, i + 8, 0), HIT);
     load(1, fill_line(1, 30, 3), MISS);
@@ -2017,6 +2364,7 @@ module psb_tb;
     model.set_limit(2, 5, 2);
     push(2, fill_line(2, 11, 0), uid);
     wait_popped(uid, 400, "push after the limit came back");
+    for (int c = 0; c < 4; c++) case_pop_between_flits(c);
 
     $display("[%0.1f ns] regs: descriptor ring overflow under a misprogrammed limit", now_ns());
     reg_write(REG_CREDIT_LIMIT + 16'(64 * 3 + 0), 16'd128);
@@ -2107,6 +2455,8 @@ module psb_tb;
       stuff_set[c] = 0;
       stuff_index[c] = 0;
       case_index[c] = 0;
+      timed_uid[c] = 0;
+      timed_at[c] = -1;
       for (int p = 0; p < 64; p++) reserved[c][p] = 0;
     end
     set_pool(3, 6);
