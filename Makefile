@@ -9,6 +9,7 @@ include $(sort $(wildcard tools/*.mk))
 include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
+include scripts/own.mk
 include ci.mk
 
 help:

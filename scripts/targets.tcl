@@ -1,0 +1,23 @@
+# Targets of the project's own checks
+
+# Clock tree, in ps
+# Each placed slice meets its stated insertion within the tolerance. Flat insertion
+# counts from the core_clk pin to every flop and SRAM clock pin, across both levels.
+set slice_insertion_tolerance_ps 25.0
+set flat_insertion_max_ps 600.0
+set flat_skew_max_ps 100.0
+
+# Clock of the cluster, in ps
+# The cluster balances the cores and the mesh router to this insertion at SS.
+set cluster_insertion_ps 600.0
+
+# Cells, in percent
+set hold_buffer_area_max_pct 10.0
+set slvt_cells_max_pct 28.0
+
+# Floorplan
+# The partition's utilization is stated to the whole percent, so the routed slice must
+# round to it.
+set partition_utilization_pct 54.0
+set partition_utilization_tolerance_pct 0.5
+set channel_width_max_um 12.0
