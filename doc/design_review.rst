@@ -95,7 +95,7 @@ passing covers its row only at those sizes.
      - The area estimate took 0.16 um2 a cell, and the slice came out 58.9%
        full with its SRAMs too tall for the north half.
      - Area is counted from flops and other cells, and the outline is redrawn
-       from synthesis: the slice is 138.5 x 175.5 um and the die 604 x 237.5 um.
+       from synthesis: the slice is 138.5 x 175.5 um and the die 604 x 253.8 um.
      - runs/002 (53.3%), held to 54% by ``check-floorplan-slice`` in CI
    * - R10
      - medium

@@ -2,7 +2,7 @@
 Glasgow-PSB integration notes
 =============================
 
-Glasgow-PSB is placed once in each cluster, 604 x 237.5 um, with its long north
+Glasgow-PSB is placed once in each cluster, 604 x 253.8 um, with its long north
 edge under the four consumer cores and its south edge facing the mesh router.
 Each consumer's load and pop ports sit on the north edge above that consumer's
 slice. Mesh, snoop, clock, reset and scan pins are on the south edge with

@@ -356,10 +356,10 @@ Floorplan
      - Size (um)
      - Contents
    * - die
-     - 604 x 237.5
+     - 604 x 253.8
      -
    * - north strip
-     - 604 x 8
+     - 604 x 13.5
      - consumer port buffers and the four pop buffers
    * - slice row
      - four slices of 138.5 x 175.5, channels 10 wide
@@ -369,7 +369,7 @@ Floorplan
      - 10 wide
      - the pop paths of consumers 0 and 3
    * - south strip
-     - 604 x 54
+     - 604 x 64.8
      - ingress, gather and clock entry at the centre, a distributor stage under
        each slice pair, descriptor SRAM N under slice N, the ring node at the
        west end
@@ -386,11 +386,16 @@ more for the tree and repair makes 7,142 um2. At the partition utilization of
 of the height this gives 138.5 x 175.5 um (24,307 um2), and the placed slice
 is 53.3% full.
 
-The south strip keeps 54 um, a descriptor SRAM of 33.6 um with a band of rows
-above it for the mesh-side logic and the buses. The die is 4w + 50 wide (four
-slices, three channels and two edge strips of 10 um) and h + 62 tall (the slice
-height plus the 8 um north strip and the south strip), so 4 x 138.5 + 50 = 604 um
-by 175.5 + 62 = 237.5 um, a ratio of 2.54. Both sizes are redrawn whenever the
+The south strip was first drawn at 54 um, a descriptor SRAM of 33.6 um with a
+band of rows above it, and the north strip at 8 um. The top's first global
+route overflowed in both (runs/005): only M2 to M6 run east and west across the
+south strip, which carries every slice's push and response buses to the middle,
+and the north strip holds the pop buffers where the descriptor paths leave the
+channels. The south strip is now 64.8 um (12 straps of 5.4 um, so the slices
+stay on the strap pitch) and the north strip 13.5 um. The die is 4w + 50 wide
+(four slices, three channels and two edge strips of 10 um) and h + 78.3 tall,
+so 4 x 138.5 + 50 = 604 um by 175.5 + 78.3 = 253.8 um, a ratio of 2.38.
+Both sizes are redrawn whenever the
 synthesized area moves, and a change of 1,000 flops moves a slice by about
 740 um2.
 
@@ -505,7 +510,7 @@ arrival, out of the 1,111 - 33 = 1,078 ps that uncertainty leaves.
      - output 250
      - 828
    * - ``ld_*`` inputs
-     - ``consN_ld_*`` pins across the 8 um north strip
+     - ``consN_ld_*`` pins across the 13.5 um north strip
      - 10
      - input 580
      - 498
