@@ -2,7 +2,7 @@
 
 SIGNOFF = signoff
 SIGNOFF_JOBS ?= 4
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Function checks by level
 # Each run gets its own report folder, because a run empties the folder it writes.
