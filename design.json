@@ -63,7 +63,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=evict",

@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 20,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",

@@ -39,12 +39,39 @@ filled with snoops held off, eight pushes of one line flagged in turn, a pop
 between a push's two flits and a base written into every busy ring. Which step
 catches which mutant was not traced one by one.
 
-After those steps (commit 539fd5e), a run on the same draw
-caught 28 of 30 and 20 of 20 at the top, and the slice's check, whose mutants
-lie in ``u_slice0``, passed both draws. The CI runs both checks at every
-landing; on a clean copy of that commit they took 880 s (top) and 639 s
-(slice) with four cores each, beside the layout steps.
+After those steps (commit 539fd5e), with no other sign-off run on the
+machine, the top's check caught 28 of 30 and 20 of 20 (422 s of mutants) and
+the slice's caught 27 of 30 and 19 of 20 (214 s). The slice's mutants sit in
+all four slices, since one module serves every instance. In CI, beside the
+layout steps, the two checks took 880 s and 639 s with four cores each.
 
-Two mutants of the top still survive: survivor 7 in ``u_slice2`` and survivor 15,
-a synchronizer stage of the ring FIFO's pointer held at 1. Neither is shown to
-be equivalent.
+Six survivors are left. None is proved equivalent; each was reproduced by hand
+and passes the bench, and the reasons below come from reading the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no port shows it
+   * - top 7, ``return_killed_ways``
+     - The arbiter grants a write only when no load is in the request register,
+       so no load is in the result stage when the term is set.
+   * - top 15, ring request FIFO synchronizer
+     - The FIFO reports full one entry early at two pointer values, which
+       delays a register request by a few ring cycles; at most four requests
+       are outstanding, so the real full is never reached.
+   * - slice 1, ``examine``
+     - A lookup context is ready only for a message still in the channel.
+   * - slice 21, cancelled writeback in the write queue
+     - The push then writes when the cancelled entry's turn comes, which delays
+       its descriptor until mesh out drains; the specification allows it.
+   * - slice 22, arbiter reset
+     - The stages flush within three reset cycles, and all they feed is held in
+       reset; the reset lasts at least 20 ns.
+   * - slice 108, ``token_miss``
+     - While a live victim entry holds a line, the line is never valid in the
+       tags, so the other branch gives the same answer.
+
+The first of these also suggests that ``hit_ways & (result_killed_ways |
+written_now)`` in ``psb_load_pipe`` is always zero; 64 directed loads of a line
+about to be written all missed. It is left in the RTL and listed as a weakness.
