@@ -18,6 +18,7 @@ read_sdc constraints/$design.sdc
 # Buffer each port that meets logic
 # Ports that meet only registers, clock gates, buffers or a slice's pins keep their net:
 # at the top a buffer on each consumer port would add about 950 cells to the north strip.
+# The buffers are kept from the repairs, whose setup passes otherwise take them out.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $port_buffer]
 set buffered 0
@@ -50,6 +51,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   incr buffered
 }
 puts "place: $buffered ports that meet logic buffered"

@@ -119,8 +119,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_max_skew 30
 set clock_max_slew 60
-set clock_insertion_stated 225
-set hold_margin 8
+set clock_insertion_stated 210
+# The hold margin leaves sign-off about 7 ps on the port inputs, where its timer read
+# 7.5 ps less than the flow's, and flat timing reads a block's hold a few ps worse.
+set hold_margin 15
 
 # Routing
 # Global routing leaves a quarter of each layer to the detailed router's pin access and
