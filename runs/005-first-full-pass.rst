@@ -32,6 +32,21 @@ core's M5 straps 5.4 um apart. The SRAMs' macro grid now has its own M5 straps
 every 1.08 um, and ports that meet logic get a buffer after stitching. A second
 run of the two checks passed both: drop 0.743% (5.2 mV) and electrical 13 of 13.
 
+A third run of timing and layout (16.6 minutes), on the slice with the SRAM grid
+and port buffers, passed placement, grid, macros, parasitics, corners, slack
+(setup +127 ps at SS, hold +0.2 ps at FF), routing, power (51.2 mW), ir, clocks
+and sdc, and failed electrical again::
+
+  electrical port_buffers: 40 ports meet logic with no buffer (ld_addr[10] ...)
+
+The setup repairs after placement had taken the port buffers out, and the
+sign-off read port-input hold 7.5 ps below the flow's. Port buffers are now
+dont-touch and the slice repairs hold to 15 ps (commit 012f1a1). The rebuilt
+slice reads setup +113.5 ps at SS and hold +10.5 ps at FF in the flow, with 0
+router violations and a mean insertion of 209.8 ps at SS; no sign-off run of it
+has been made yet. Two rebuilds from the same inputs gave 209.7 and 209.8 ps,
+so the layout tool is not exactly repeatable at eight threads.
+
 Top
 ===
 
@@ -82,7 +97,10 @@ the top's registers sit at 382.6 to 433.7 ps at SS and the slices' clock pins at
 The last top run reached detailed routing with setup +9.9 ps and hold +7.4 ps and
 409 router violations, 371 of them on M4 along the pin edge of the east
 descriptor SRAM. The top is not clean yet, and no sign-off run of it has been
-made.
+made. The floorplan check of the top stops on chain 35 after 2,410 flops: its
+tracer follows buffers and inverters but not the clock inverter cell that repair
+put on one scan path, while the clock tree stage traces all four top chains
+whole (3,530 or 3,531 flops).
 
 Own checks
 ==========
