@@ -1151,7 +1151,7 @@ module psb_tb;
     ring_drain(400);
   endtask
 
-  // Directed-case helpers
+  // Directed-case tasks
 
   int stuff_set[4];
   int stuff_index[4];
