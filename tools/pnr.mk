@@ -8,3 +8,7 @@ PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 # loaded
 export PNR_SETTINGS := tools/pnr_settings.tcl
 PNR_INPUTS := $(PNR_SETTINGS)
+
+# The layout tool's own steps, which the clock tree and closing stages call by name
+export PNR_STEPS := tools/pnr_steps.tcl
+PNR_STEP_INPUTS := $(PNR_STEPS)

@@ -1,0 +1,37 @@
+# Steps that the layout tool does with commands of its own
+#
+# The clock tree and closing stages call these procedures by name (flow/cts.tcl,
+# flow/eco.tcl); another layout tool would define them here in its own commands.
+
+# Even out the standing clock tree by skew alone, up to the given bound
+proc even_clock_tree {max_skew} {
+  repair_clock_tree -no_timing -max_skew $max_skew
+}
+
+# Count the router's violations on the routed design and write them to a report
+proc route_violations {report} {
+  detailed_route -check_only -output_drc $report -verbose 0
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+# Go on routing from the wires that stand, for at most the given seconds
+# The router ends a call early where its last violations give way slowly; a call with a
+# time limit goes on with new starts while they gain.
+proc route_further {report seconds} {
+  detailed_route -output_drc $report -droute_end_iter 64 -droute_time_limit $seconds -verbose 1
+}
+
+# Repair setup and hold on the extracted wires; each round is routed and extracted
+# again, and a round that loses is undone
+proc repair_on_routed {setup_margin hold_margin extract_args seconds} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args $extract_args -route_args [list -droute_time_limit $seconds]
+}
