@@ -369,9 +369,28 @@ module psb_pending_table #(
     end
   end
 
+  // The checks below judge the state only once a reset has acted on it, since the
+  // registers start unknown. They wait for five reset cycles in a row, more than the
+  // reset synchronizer's stages can show from their first values. These registers
+  // exist for the checks alone.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      if (reset_cycles != 3'd7) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+      if (reset_cycles >= 3'd4) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 3'd0;
+    end
+  end
+
   // entry invariants
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (checks_armed && core_rst_n) begin
       if (commit) assert (push_complete[commit_entry] && push_state[commit_entry] == PUSH_PENDING);
       if (allocate) assert ((allocate_entries & push_free) == allocate_entries && allocate_entries != '0);
       if (flag) assert (push_state[flag_entry] == PUSH_PENDING && !push_flag[flag_entry]);

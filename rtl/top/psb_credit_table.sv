@@ -94,9 +94,28 @@ module psb_credit_table
     end
   end
 
+  // The checks below judge the state only once a reset has acted on it, since the
+  // registers start unknown. They wait for five reset cycles in a row, more than the
+  // reset synchronizer's stages can show from their first values. These registers
+  // exist for the checks alone.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      if (reset_cycles != 3'd7) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+      if (reset_cycles >= 3'd4) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 3'd0;
+    end
+  end
+
   // A pop always follows its counted push, so no counter is decremented below zero.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       for (int c = 0; c < 4; c++) begin
         assert (!(dec_valid[c] && dec_old[c] == 8'd0));
       end

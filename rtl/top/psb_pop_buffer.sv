@@ -154,9 +154,28 @@ module psb_pop_buffer #(
     credit_producer <= pop ? out_desc[39:34] : returns[return_read];
   end
 
+  // The checks below judge the state only once a reset has acted on it, since the
+  // registers start unknown. They wait for five reset cycles in a row, more than the
+  // reset synchronizer's stages can show from their first values. These registers
+  // exist for the checks alone.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      if (reset_cycles != 3'd7) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+      if (reset_cycles >= 3'd4) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 3'd0;
+    end
+  end
+
   // check the occupancy
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(to_queue && queue_fill == 2'(QUEUE_DEPTH)));
       assert (tokens <= TOKEN_BITS'(CREDIT_QUEUE_DEPTH));
       assert (!(pop_valid && !out_valid));

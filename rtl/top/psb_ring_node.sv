@@ -452,9 +452,28 @@ module psb_ring_node
     .overflow_events  (overflow_events)
   );
 
+  // The checks below judge the state only once a reset has acted on it, since the
+  // registers start unknown. They wait for five reset cycles in a row, more than the
+  // reset synchronizer's stages can show from their first values. These registers
+  // exist for the checks alone.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      if (reset_cycles != 3'd7) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+      if (reset_cycles >= 3'd4) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 3'd0;
+    end
+  end
+
   // check the beat queue and the tag queue
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset) begin
+    if (checks_armed && !ring_reset) begin
       assert (tag_fill <= 3'(OUTSTANDING));
       assert (!(in_take && beat_count == 3'(BEATS)));
       assert (!(forward_next && !head_known));
