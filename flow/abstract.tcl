@@ -2,7 +2,7 @@
 
 set stage abstract
 source flow/open.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 tool_settings
 
 # Constraints without the port drivers, which the arcs of a timing view would otherwise

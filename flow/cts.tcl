@@ -5,6 +5,7 @@ set corners {SS TT FF}
 source flow/open.tcl
 read_db $build_dir/place.odb
 tool_settings
+source $::env(PNR_STEPS)
 read_timing_setup
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -66,6 +67,7 @@ proc clock_leaves {net} {
 # Hang each SRAM clock pin on a copy of the nearest leaf buffer
 # The copy shares the leaf's input net and drives the pin alone: the pin loads about
 # as much as a leaf's cluster, so the SRAM sees about the registers' insertion delay.
+# A level whose SRAM clock pins load more than a cluster names a stronger cell.
 set index 0
 foreach sram $sram_clocks {
   lassign $sram inst pin_name net_name
@@ -88,7 +90,11 @@ foreach sram $sram_clocks {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$index"]
+  set master [$best getMaster]
+  if {[info exists sram_clock_buffer]} {
+    set master [[ord::get_db] findMaster $sram_clock_buffer]
+  }
+  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   set pin_net [odb::dbNet_create $block "sram_clock_$index"]
   $pin_net setSigType CLOCK
@@ -99,6 +105,14 @@ foreach sram $sram_clocks {
   puts [format "cts: %s/%s on sram_clock_buffer_%d beside leaf %s, %.1f um away" \
     [$inst getName] $pin_name $index [$best getName] [expr {$best_distance / double($dbu)}]]
   incr index
+}
+
+# Even out the tree with the SRAM clock pins on it, where the level asks for it
+# The builder balances the tree before these pins join it. On the top, evening out the
+# whole tree by skew alone took the spread of the top's own sinks at placement from
+# 81.8 to 64.4 ps.
+if {[info exists clock_tree_even_out] && $clock_tree_even_out} {
+  even_clock_tree $clock_max_skew
 }
 
 # Scan chains in clock leaf order

@@ -3,12 +3,40 @@
 set stage final
 set corners {SS TT FF}
 source flow/open.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 tool_settings
 set ::clock_tree_built 1
 read_timing_setup
 set final_dir $build_dir/final
 file mkdir $final_dir
+
+# Name each port's net as its port
+# A buffered port leaves its old name on the net inside the buffer, and the netlist
+# writer names the port's net after the port, so that the layout, the netlist and the
+# parasitics would name the two nets apart; a reader that joins a pin to the net of its
+# name would also join the buffer's input to its output. The inner net takes the port
+# net's old name.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} continue
+  if {[llength [$net getBTerms]] != 1} {
+    error "final: net [$net getName] joins several ports, and can take the name of one alone"
+  }
+  set old_name [$net getName]
+  set inner [$block findNet $name]
+  if {$inner ne "NULL"} {
+    $inner rename "${old_name}_rename"
+  }
+  $net rename $name
+  if {$inner ne "NULL"} {
+    $inner rename $old_name
+  }
+  incr renamed
+}
+puts "final: $renamed port nets named as their ports"
 
 # Parasitics of the routed wires
 extract_parasitics -ext_model_file $extraction_rules {*}$extraction_options

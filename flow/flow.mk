@@ -65,7 +65,7 @@ $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/pdn.odb flow/place.tcl flow/scan_stitc
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
 	$$(call run_step,$(1),place,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/place.tcl)
 
-$(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/scan_reorder.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/scan_reorder.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(BLOCK_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
@@ -77,7 +77,14 @@ $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/$(1).cfg.t
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
 	$$(call run_step,$(1),route,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/route.tcl)
 
-$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/route.odb flow/final.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(BLOCK_VIEWS_$(1)) FORCE
+	$$(stamp_inputs)
+
+# Further routing where violations remain, and timing repair on the extracted wires
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.inputs
+	$$(call run_step,$(1),eco,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/eco.tcl)
+
+$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/eco.odb flow/final.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 # The layout, netlist and parasitics of a level, and its clock and timing reports
@@ -90,7 +97,7 @@ $(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/final/$(1).def scripts/merge_gds.py $(GD
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/gds.inputs
 	$$(call run_step,$(1),gds,$(call GDS_MERGE,$(1)))
 
-$(BUILD)/$(1)/views.inputs: $(BUILD)/$(1)/route.odb flow/abstract.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/views.inputs: $(BUILD)/$(1)/eco.odb flow/abstract.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 # Abstract and timing views of a routed level, each corner in a session of its own
@@ -167,12 +174,14 @@ synth-slice: $(SLICE_BUILD)/synth/psb_slice.v
 place-slice: $(SLICE_BUILD)/place.odb
 cts-slice: $(SLICE_BUILD)/cts.odb
 route-slice: $(SLICE_BUILD)/route.odb
+eco-slice: $(SLICE_BUILD)/eco.odb
 final-slice: $(SLICE_BUILD)/final/psb_slice.def
 views-slice: $(SLICE_VIEWS)
 synth-top: $(TOP_BUILD)/synth/psb_top.v
 place-top: $(TOP_BUILD)/place.odb
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
+eco-top: $(TOP_BUILD)/eco.odb
 final-top: $(TOP_BUILD)/final/psb_top.def
 views-top: $(TOP_BUILD)/abstract/psb_top.lef
 place: place-slice place-top
@@ -181,5 +190,5 @@ gds: $(SLICE_BUILD)/final/psb_slice.gds $(TOP_BUILD)/final/psb_top.gds
 FORCE:
 
 .PHONY: bump-sources
-.PHONY: FORCE synth-slice place-slice cts-slice route-slice final-slice views-slice synth-top place-top cts-top route-top final-top views-top place gds
+.PHONY: FORCE synth-slice place-slice cts-slice route-slice eco-slice final-slice views-slice synth-top place-top cts-top route-top eco-top final-top views-top place gds
 .PHONY: check-floorplan-slice check-floorplan-top check-floorplan-bad

@@ -1,6 +1,4 @@
 # GDS merge of a routed level
-#
-# Run in KLayout: klayout -b -r scripts/merge_gds.py -rd design=NAME -rd build_dir=DIR
 
 import re
 import sys
