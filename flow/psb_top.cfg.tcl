@@ -123,13 +123,14 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Placement
-set place_density 0.55
+set place_density 0.50
 set place_options {}
 
-# Keep two free sites beside each pop buffer cell: packed to the density target, the pop
-# buffers' own wires overfilled the north strip (468 of the router's 901 violations
-# there with padding, 542 of 1,215 without).
-set place_padding {{gen_consumer?*u_pop/* 2}}
+# Keep four free sites beside each pop buffer cell: packed to the density target, the
+# pop buffers' own wires overfilled the north strip, where most of the router's
+# violations stood (542 of 1,215 without padding, 268 of 435 with two sites, none with
+# four).
+set place_padding {{gen_consumer?*u_pop/* 4}}
 set setup_margin 20
 
 # Scan
@@ -155,12 +156,19 @@ set clock_cluster_size 24
 # 60 ps here: at 30 ps nothing was left for the tree itself, which then came out with
 # 106 ps of skew, against 55 ps at a bound of 50.
 set clock_max_skew 50
+# Even out the tree once the descriptor SRAMs' clock pins are on it (flow/cts.tcl)
+set clock_tree_even_out 1
+# Each descriptor SRAM clock pin loads about 25 fF, twice a leaf cluster: behind a copy
+# of a BUFx4 leaf it was the latest sink of the top, 18 ps after the latest register.
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_slew 60
-set hold_margin 8
+set hold_margin 10
 
 # Routing
-# Global routing leaves a quarter of M2 and M3 to pin access, and less of the upper
-# layers, which carry the buses along the south strip.
-set route_adjustments {{M2-M3 0.25} {M4-M7 0.15}}
+# Global routing leaves a fifth of M2 and M3 to pin access, and a tenth of the upper
+# layers, which carry the buses along the south strip: with a quarter and 0.15 the
+# route past the descriptor SRAM under slice 1 came out 3 to 42 tracks short in two
+# runs of three.
+set route_adjustments {{M2-M3 0.20} {M4-M7 0.10}}
 set route_setup_margin 10
 set route_threads 8
