@@ -184,6 +184,15 @@ foreach {from to stages words} [list ring_clk core_clk $core_stages $ring_words 
   set_false_path -hold -from $words -to [get_clocks $to]
 }
 
+# Reset pins into the synchronizers in shift
+# There each reset pin is an input of its own clock with 4 ns of input delay, and the
+# crossing bound above, which counts from that clock, would leave its wire to the other
+# clock's synchronizer less than nothing. The bypass replaces those synchronizers'
+# outputs in shift, so the wire gets the same 1 ns past the pin's arrival.
+if {$sdc_mode eq "shift"} {
+  set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] -to [concat $core_stages $ring_stages]
+}
+
 # Scan paths between the clocks
 # A chain passes between the clocks only through a lockup latch. In func that path
 # carries data only while scan_en is high, which never happens at the functional clocks;
