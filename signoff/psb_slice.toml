@@ -61,6 +61,17 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Inputs that the slice reads nowhere, as the port table of the interface specifies
+[[allow]]
+what = "unread_input"
+names = ["ld_addr[0]", "ld_addr[1]", "ld_addr[2]", "ld_addr[3]"]
+reason = "a load answers with a whole 16-byte chunk, so the address's byte offset is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer to bypass, and its clock gates open on scan_en; the port keeps the slice's test ports as the plan lists them"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
