@@ -120,7 +120,11 @@ set_output_delay {*}$core_outside -min 0 $test_outputs
 
 # Bound scan_en into the ring node's flops: it is timed from core_clk, and in func it
 # changes only while the clocks stand, so a ring_clk flop needs it within a core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+# The bound counts from core_clk's edge at the pins, before the input's 333 ps budget
+# and the latency of the register that the budget is measured from (about 0.55 ns at
+# SS), which the bound does not leave out; 2 ns then leave its buffer tree about a core
+# period.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 # Drop hold there: the ring_clk flops take scan_en at any time while it is steady.
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
 
