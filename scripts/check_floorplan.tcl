@@ -221,8 +221,10 @@ if {$design eq "psb_slice"} {
   set wide [lmap width $channels { expr {$width > 12.0 || $width < 0 ? $width : [continue]} }]
   result macros:slices [expr {[llength $slices] == 4 && [lsort -unique $orients] eq "R0" && [llength $tops] == 1 && ![llength $wide]}] \
     "orientations $orients, channels $channels um"
+  # The plan's north strip is 13.5 um (Slice and die), redrawn from the first 8 um
+  # after the top's first global route overflowed there.
   set strip [um [expr {[$die yMax] - [lindex $tops 0]}]]
-  result macros:north [expr {$strip <= 10.0}] [format "north strip %.2f um" $strip]
+  result macros:north [expr {abs($strip - 13.5) <= 1.0}] [format "north strip %.2f um, planned 13.5" $strip]
   set west [um [expr {[[[lindex $slices 0] getBBox] xMin] - [$die xMin]}]]
   set east [um [expr {[$die xMax] - [[[lindex $slices end] getBBox] xMax]}]]
   result macros:edges [expr {abs($west - 10.0) <= 1.0 && abs($east - 10.0) <= 1.0}] \
@@ -315,7 +317,7 @@ proc next_elements {net} {
       lappend found [list flop $inst]
     } elseif {[string match DLL* $master] && $pin eq "D"} {
       lappend found [list latch $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           set found [concat $found [next_elements [$out getNet]]]
@@ -404,7 +406,7 @@ proc reaches {net pin} {
     }
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
     foreach out [$inst getITerms] {
       if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches [$out getNet] $pin]} {
         return 1
