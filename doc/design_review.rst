@@ -4,8 +4,9 @@ Glasgow-PSB design review
 
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. Rows R1 to R11 are the faults it
-found, rows S1 to S5 the cases of a second review of the plan, and row S6 a
-fault that the message model found. Every fix is in the specification. A test
+found, rows S1 to S5 the cases of a second review of the plan, row S6 a
+fault that the message model found, and row S7 one that the gate-level runs of
+the routed slice found. Every fix is in the specification. A test
 or run marked planned has not run yet. Bench runs, all passing at 8 push
 entries, are ``workload``, ``evict``,
 ``resets``, ``collide_a``, ``collide_b``, ``regs`` and ``random``.
@@ -161,6 +162,17 @@ passing covers its row only at those sizes.
        a second SNOOP_DATA.
      - ``msg`` passes with the rule and fails without it, ``random`` keeps
        the rule
+   * - S7
+     - medium
+     - Scan shift under both resets. The chains load every flop, so the ports
+       carry the chains' contents during shift and up to four edges after
+       ``test_mode`` falls; the specification asked for idle ports for the
+       whole reset.
+     - The specification now leaves the ports unjudged while ``test_mode`` is
+       high and counts the reset edges again from its fall (Resets, in the
+       interface specification).
+     - ``resets``, case "shift mode entered and left under both resets", on
+       the routed slice netlist in the sign-off's gate-level runs
 
 Row S6 was not found by a review. The message model found it with its
 environment allowed to push a held line to any consumer, and that run stops on
@@ -168,6 +180,13 @@ two owned copies. The block cannot prevent it, so the fix is a rule on the
 producers, stated in the interface specification under Line ownership. To move
 a line to another consumer, the producer first regains it through the
 directory, whose snoop takes it from every slice.
+
+Row S7 came from the sign-off's gate-level runs of the routed slice, where the
+chains exist: in ``resets``, ``ld_rvalid`` pulsed while ``test_mode`` was high,
+and the bench, which had asked for idle ports for the whole reset, failed from
+every start. The RTL has no chains, so its runs could not show it. The design
+resets every flop at the fourth edge after ``test_mode`` falls, as after a reset
+pin's fall, and the bench now judges the ports from the fifth.
 
 Suspected and not shown
 =======================

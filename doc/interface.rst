@@ -1194,7 +1194,14 @@ to the fall of ``ring_in_valid``. A message whose first beat is offered during
 the reset is taken whole once ``ring_in_ready`` rises.
 
 In ``shift`` (``test_mode`` = 1) the synchronizer outputs are bypassed by the
-raw pins. Both resets must be asserted when ``test_mode`` falls.
+raw pins. Both resets must be asserted when ``test_mode`` falls, and held for
+at least 20 ns after it, since the synchronizers restart from the chains'
+contents. While
+``test_mode`` is high every flop shifts its chain, so the ports carry the chains'
+contents and the rules above do not hold. Once it falls with both resets held,
+the listed outputs are 0 from the fifth ``core_clk`` edge and the fourth
+``ring_clk`` edge after the fall, as after the fall of a reset pin, until the
+resets end.
 
 The slice's ``core_rst_n`` is synchronous, one flop stage after the top's
 synchronizer. From the first edge at which it is low until the reset ends, the

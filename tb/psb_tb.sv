@@ -283,6 +283,8 @@ module psb_tb;
   int            out_count = 0;
   int            ring_low_edges = 0;
   bit            ring_window = 0;
+  bit            core_shift_settling = 0;
+  bit            ring_shift_settling = 0;
   bit            ring_reset_seen = 0;
   int            ring_idle_failures = 0;
   int            arm_core_reset_id = 0;
@@ -512,8 +514,15 @@ module psb_tb;
   // Core reset tracking
 
   // Ports must be idle from the fifth edge with the pin low until the pin rises.
+  // Scan shift loads every flop from the chains, so while test_mode is high the
+  // ports carry the chains' contents and are not judged; the count of reset edges
+  // starts again when test_mode falls, as for a reset pin that has just fallen.
   task automatic track_core_reset();
-    if (core_rst_n !== 1'b1) begin
+    if (test_mode !== 1'b0) begin
+      core_low_edges = 0;
+      core_high_edges = 0;
+      core_shift_settling = 1;
+    end else if (core_rst_n !== 1'b1) begin
       core_low_edges++;
       core_high_edges = 0;
     end else begin
@@ -522,6 +531,7 @@ module psb_tb;
       core_high_edges++;
     end
     core_window = core_low_edges >= 5;
+    if (core_window) core_shift_settling = 0;
     if (core_low_edges == 5) begin
       core_reset_seen = 1;
       core_ready_rise_ns = 1.0e12;
@@ -701,7 +711,7 @@ module psb_tb;
     track_core_reset();
     if (core_window) begin
       check_core_idle();
-    end else if (core_reset_seen) begin
+    end else if (core_reset_seen && !core_shift_settling) begin
       if (started) check_known();
       observe_core();
       if (core_low_edges == 0) model.tick();
@@ -786,10 +796,16 @@ module psb_tb;
   // Ports must be idle from the fourth edge with the pin low until it rises.
   // Answers still owed then are never sent, and a message whose beats span
   // the reset, or whose valid never fell after it, is dropped.
+  // As on the core side, the ports are not judged while test_mode is high, and the
+  // count starts again when it falls.
   task automatic track_ring_reset();
-    if (ring_rst_n !== 1'b1) ring_low_edges++;
+    if (test_mode !== 1'b0) begin
+      ring_low_edges = 0;
+      ring_shift_settling = 1;
+    end else if (ring_rst_n !== 1'b1) ring_low_edges++;
     else ring_low_edges = 0;
     ring_window = ring_low_edges >= 4;
+    if (ring_window) ring_shift_settling = 0;
     if (ring_low_edges == 4) begin
       ring_reset_seen = 1;
       if (ring_active && (ring_beat > 0 || ring_force_start)) ring_queue[0].cut = 1;
@@ -861,7 +877,7 @@ module psb_tb;
   always @(posedge ring_clk) begin
     track_ring_reset();
     if (ring_window) check_ring_idle();
-    else if (ring_reset_seen) observe_ring();
+    else if (ring_reset_seen && !ring_shift_settling) observe_ring();
     drive_ring();
   end
 
@@ -1565,7 +1581,8 @@ module psb_tb;
     model.set_limit(2, 7, 2);
 
     // Shift mode bypasses the synchronizers; both resets are held while
-    // test_mode falls, and the block must then work as after any reset.
+    // test_mode falls and for 20 ns after it, and the block must then work as
+    // after any reset.
     $display("[%0.1f ns] resets: shift mode entered and left under both resets", now_ns());
     quiesce(8000, "before shift mode");
     ring_drain(400);
@@ -1578,7 +1595,7 @@ module psb_tb;
     wait_cycles(40);
     scan_en = 1'b0;
     test_mode = 1'b0;
-    wait_cycles(10);
+    wait_cycles(24);
     core_rst_n = 1'b1;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
