@@ -115,6 +115,78 @@ if {[info exists clock_tree_even_out] && $clock_tree_even_out} {
   even_clock_tree $clock_max_skew
 }
 
+# Balance each hardened block's clock pin to the level's own registers, where the level
+# asks for it
+# The builder balances a block by the latest internal arrival of its timing view, but
+# the block's registers sit, on average, its stated insertion behind the pin. Each
+# block's pin gets clock buffers in front of it until the pin's late arrival plus the
+# stated insertion (derated as the block's cells are) comes within half a buffer of the
+# mean late arrival at the level's own registers.
+if {[info exists block_clock_balance] && $block_clock_balance} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set block_masters [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]} }]
+  proc own_mean_arrival {block_masters} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] in $block_masters} continue
+      set late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $late]} continue
+      set total [expr {$total + $late}]
+      incr count
+    }
+    if {!$count} {
+      error "cts: no register of the level has a clock arrival"
+    }
+    return [expr {$total / $count}]
+  }
+  set balance_index 0
+  set step $block_clock_step
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $level_macros} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set before ""
+      for {set added 0} {$added <= $block_clock_buffers_max} {incr added} {
+        set target [own_mean_arrival $block_masters]
+        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        # Learn a buffer's delay from the first one put in
+        if {$before ne "" && $balance_index == 1} {
+          set step [expr {$arrival - $before}]
+          puts [format "cts: a clock buffer in front of a block's pin adds %.1f ps" $step]
+        }
+        set before $arrival
+        set short [expr {$target - $arrival - $block_insertion_stated * $block_clock_derate}]
+        puts [format "cts: %s at %.1f ps, its registers about %.1f ps after it, %.1f ps before the level's mean %.1f ps" \
+          $pin_name $arrival [expr {$block_insertion_stated * $block_clock_derate}] $short $target]
+        if {$short < $step / 2.0 || $added == $block_clock_buffers_max} break
+        # A buffer between the pin and its net, placed at the pin
+        set pin_net [$iterm getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $block_clock_buffer] "block_clock_buffer_$balance_index"]
+        set new_net [odb::dbNet_create $block "block_clock_$balance_index"]
+        $new_net setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $pin_net
+        [$buffer findITerm Y] connect $new_net
+        $iterm connect $new_net
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+        set row [expr {round($row_height * $dbu)}]
+        set y [expr {[$box yMin] - $row - ([$box yMin] % $row)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr balance_index
+        estimate_parasitics -placement
+      }
+    }
+  }
+  puts "cts: $balance_index clock buffers in front of the blocks' clock pins"
+}
+
 # Scan chains in clock leaf order
 source flow/scan_reorder.tcl
 global_connect

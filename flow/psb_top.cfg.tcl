@@ -161,6 +161,21 @@ set clock_tree_even_out 1
 # Each descriptor SRAM clock pin loads about 25 fF, twice a leaf cluster: behind a copy
 # of a BUFx4 leaf it was the latest sink of the top, 18 ps after the latest register.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# The slices' clock pins get buffers in front of them until each slice's registers,
+# its stated insertion behind the pin, meet the mean of the top's own (flow/cts.tcl):
+# balanced by the timing view's latest internal arrival, their mean came 15 to 30 ps
+# early, and the flat skew was 106.8 ps with the slices' registers the earliest sinks.
+set block_clock_balance 1
+set block_clock_buffer BUFx4_ASAP7_75t_L
+# The delay of one buffer there, until the first one put in measures it
+set block_clock_step 30.0
+set block_clock_buffers_max 2
+set block_clock_derate 1.05
+set block_settings [open flow/psb_slice.cfg.tcl]
+if {![regexp -line {^set clock_insertion_stated (\S+)} [read $block_settings] -> block_insertion_stated]} {
+  error "psb_top.cfg.tcl: flow/psb_slice.cfg.tcl states no clock insertion"
+}
+close $block_settings
 set clock_max_slew 60
 set hold_margin 10
 
