@@ -395,6 +395,12 @@ channels. The south strip is now 64.8 um (12 straps of 5.4 um, so the slices
 stay on the strap pitch) and the north strip 13.5 um. The die is 4w + 50 wide
 (four slices, three channels and two edge strips of 10 um) and h + 78.3 tall,
 so 4 x 138.5 + 50 = 604 um by 175.5 + 78.3 = 253.8 um, a ratio of 2.38.
+The requirements ask for an outline of about 2.5:1. The slices' row fixes the
+width, and the strips the height, so the ratio follows from the 54% partition
+utilization and the strips rather than being chosen: an exact 2.5:1 at this
+height would be 634.5 um wide, which puts 30 um more into channels, already at
+9.7 to 10.1 um against their limit of 12 um, or into edge strips that carry
+only the outer pop paths.
 Both sizes are redrawn whenever the
 synthesized area moves, and a change of 1,000 flops moves a slice by about
 740 um2.

@@ -43,6 +43,27 @@ modes = ["func"]
 input_ns = [0.0, 0.333]
 output_ns = [0.0, 0.333]
 
+# Structure that the interface specifies
+[[allow]]
+what = "latch"
+names = ["scan_lockup_2_0", "scan_lockup_2_1", "scan_lockup_3_2", "scan_lockup_3_3"]
+reason = "lockup latches where a scan chain passes between core_clk and ring_clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["cons0_pop_desc[63]", "cons1_pop_desc[63]", "cons2_pop_desc[63]", "cons3_pop_desc[63]"]
+reason = "bit 63 of a descriptor is always 1, as the interface's descriptor format gives it"
+
+[[allow]]
+what = "unread_input"
+names = ["mesh_in_side[62]", "mesh_in_side[63]"]
+reason = "the block ignores mesh in sideband bits [63:62], which the interface keeps at zero"
+
+[[allow]]
+what = "unread_input"
+names = ["snoop_addr[0]", "snoop_addr[1]", "snoop_addr[2]", "snoop_addr[3]", "snoop_addr[4]", "snoop_addr[5]"]
+reason = "a snoop names a 64-byte line, so the address's byte offset is ignored"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
