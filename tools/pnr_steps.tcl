@@ -29,9 +29,12 @@ proc route_further {report seconds} {
   detailed_route -output_drc $report -droute_end_iter 64 -droute_time_limit $seconds -verbose 1
 }
 
-# Repair setup and hold on the extracted wires; each round is routed and extracted
-# again, and a round that loses is undone
-proc repair_on_routed {setup_margin hold_margin extract_args seconds} {
+# Repair setup and hold on the extracted wires, and slew and capacitance with the
+# given margins in percent; each round is routed and extracted again, and a round that
+# loses is undone
+proc repair_on_routed {setup_margin hold_margin design_margins extract_args seconds} {
+  lassign $design_margins slew_margin cap_margin
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
     -extract_args $extract_args -route_args [list -droute_time_limit $seconds]
 }
