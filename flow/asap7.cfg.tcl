@@ -92,3 +92,9 @@ foreach tag $vt_flavours {
     lappend fill_cells ${cell}_ASAP7_75t_$tag
   }
 }
+
+# Margins of the electrical repairs
+# The sign-off read slews up to 21% over the limit (387 ps against 320) on the top's
+# pop paths where the flow's repairs, on their own extraction, saw none over.
+set repair_slew_margin 20
+set repair_cap_margin 10

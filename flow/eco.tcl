@@ -42,7 +42,8 @@ if {$violations > 0} {
 # The fillers make way for the repair's cells and fill the rows again after it.
 set extract_args [concat [list -ext_model_file $extraction_rules] $extraction_options]
 remove_fillers
-repair_on_routed $eco_setup_margin $hold_margin $extract_args $route_closure_seconds
+repair_on_routed $eco_setup_margin $hold_margin [list $repair_slew_margin $repair_cap_margin] $extract_args \
+  $route_closure_seconds
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -21,7 +21,7 @@ puts "global route: worst setup [format %.1f [worst_slack -max]] ps, worst hold 
 
 # Repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
