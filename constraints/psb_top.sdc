@@ -195,6 +195,10 @@ foreach {from to stages words} [list ring_clk core_clk $core_stages $ring_words 
 # outputs in shift, so the wire gets the same 1 ns past the pin's arrival.
 if {$sdc_mode eq "shift"} {
   set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] -to [concat $core_stages $ring_stages]
+  # Drop hold there in shift: scan_en is 1 by case analysis, so each first stage takes
+  # its chain input and not the pin. The scan shift simulation of the routed netlists
+  # (make own-scan) shows every flop on every chain taking its chain input in shift.
+  set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}] -to [concat $core_stages $ring_stages]
 }
 
 # Scan paths between the clocks

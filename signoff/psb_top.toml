@@ -64,6 +64,44 @@ what = "unread_input"
 names = ["snoop_addr[0]", "snoop_addr[1]", "snoop_addr[2]", "snoop_addr[3]", "snoop_addr[4]", "snoop_addr[5]"]
 reason = "a snoop names a 64-byte line, so the address's byte offset is ignored"
 
+# Clock and reset crossings, as the interface's Resets and the plan's ring FIFOs give them
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_ring_node.u_core_reset_to_ring.stage1"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and meets a two-flop synchronizer in each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_node.u_ring_reset_to_core.stage1"]
+modes = ["func"]
+reason = "the ring reset pin is asynchronous and meets a two-flop synchronizer in each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_request_fifo.read_gray", "u_ring_node.u_request_fifo.read_hold", "u_ring_node.u_request_fifo.write_cleared", "u_ring_node.u_request_fifo.write_gray", "u_ring_node.u_response_fifo.read_gray", "u_ring_node.u_response_fifo.read_hold", "u_ring_node.u_response_fifo.write_cleared", "u_ring_node.u_response_fifo.write_gray"]
+reason = "Gray pointers and the hold and clear flags of the ring node's two bisynchronous FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_ring_reset_to_core.q"]
+to = ["u_ring_node.u_core_side_up.stage1"]
+reason = "the core side's copy of the ring reset returns to ring_clk as a flag, so that ring_in_ready rises only once the core side is out of it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_request_fifo.memory"]
+to = ["u_ring_node.u_regs.held_addr", "u_ring_node.u_regs.held_data", "u_ring_node.u_regs.held_write"]
+reason = "request FIFO words, read only once the write pointer that announces them has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_response_fifo.memory"]
+to = ["u_ring_node.answer_second", "u_ring_node.ring_out_data"]
+reason = "response FIFO words, read only once the write pointer that announces them has passed its synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
