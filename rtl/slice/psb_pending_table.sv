@@ -5,6 +5,7 @@ module psb_pending_table #(
 ) (
   input  logic                             core_clk,
   input  logic                             core_rst_n,
+  input  logic                             test_mode,
   input  logic                             scan_en,
 
   // allocation at a push's first beat
@@ -371,12 +372,16 @@ module psb_pending_table #(
 
   // The checks below judge the state only once a reset has acted on it, since the
   // registers start unknown. They wait for five reset cycles in a row, more than the
-  // reset synchronizer's stages can show from their first values. These registers
-  // exist for the checks alone.
+  // reset synchronizer's stages can show from their first values, and again after scan
+  // shift (test_mode high), which loads every flop of a routed design from its chain.
+  // These registers exist for the checks alone.
   logic [2:0] reset_cycles = 3'd0;
   logic       checks_armed = 1'b0;
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (test_mode) begin
+      reset_cycles <= 3'd0;
+      checks_armed <= 1'b0;
+    end else if (!core_rst_n) begin
       if (reset_cycles != 3'd7) begin
         reset_cycles <= reset_cycles + 3'd1;
       end

@@ -212,6 +212,7 @@ module psb_slice #(
   ) u_ingress (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
+    .test_mode        (test_mode),
     .psh_valid        (psh_valid),
     .psh_kind         (psh_kind),
     .psh_beat         (psh_beat),
@@ -359,6 +360,7 @@ module psb_slice #(
   ) u_pending_table (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_n),
+    .test_mode              (test_mode),
     .scan_en                (scan_en),
     .allocate               (allocate),
     .allocate_entries       (allocate_entries),
@@ -546,6 +548,7 @@ module psb_slice #(
   ) u_egress (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
+    .test_mode         (test_mode),
     .token_victim      (token_victim),
     .token_miss        (token_miss),
     .token_victim_index (token_victim_index),
