@@ -205,11 +205,8 @@ if {$sdc_mode eq "shift"} {
 # A chain passes between the clocks only through a lockup latch. In func that path
 # carries data only while scan_en is high, which never happens at the functional clocks;
 # shift times it with both clocks in step.
-# The sign-off's timing finds no path through the latches in func (its exception check:
-# these two matched no path in any mode), so they are read in the flow and the flat
-# timing alone, which time the chains' scan inputs in func.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
-if {$sdc_mode eq "func" && [llength $lockup_outputs] && ![info exists ::env(SIGNOFF_MODE)]} {
+if {$sdc_mode eq "func" && [llength $lockup_outputs]} {
   # Bound the lockup latches' outputs into the other clock's flops in func.
   set_max_delay 1000 -ignore_clock_latency -through $lockup_outputs
   # Drop hold there in func, where the two clocks have no common edge.

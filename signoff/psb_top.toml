@@ -46,8 +46,8 @@ output_ns = [0.0, 0.333]
 # Structure that the interface specifies
 [[allow]]
 what = "latch"
-names = ["scan_lockup_2_0", "scan_lockup_2_1", "scan_lockup_3_2", "scan_lockup_3_3"]
-reason = "lockup latches where a scan chain passes between core_clk and ring_clk flops"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between core_clk and ring_clk flops; the chain stitching names them by chain and place, so they go by their prefix"
 
 [[allow]]
 what = "constant_output"
