@@ -169,6 +169,24 @@ check-floorplan-bad: $(SLICE_BUILD)/place.odb
 	  echo "bad settings $$fault: the check failed, as it must"; \
 	done
 
+# Hand-off views of a level: layout, abstract, timing view at each corner, netlist,
+# parasitics and constraints, copied together with a list of their checksums
+# $(1) level
+define handoff_views
+handoff-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/abstract/$(1).lef
+	@rm -rf $(BUILD)/handoff/$(1)
+	@mkdir -p $(BUILD)/handoff/$(1)
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef \
+	  $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) \
+	  constraints/$(1).sdc $(BUILD)/handoff/$(1)/
+	@cd $(BUILD)/handoff/$(1) && sha256sum * > SHA256SUMS
+	@echo "handoff-$(1): views in $(BUILD)/handoff/$(1)"
+endef
+$(eval $(call handoff_views,psb_slice))
+$(eval $(call handoff_views,psb_top))
+handoff: handoff-psb_slice handoff-psb_top
+.PHONY: handoff handoff-psb_slice handoff-psb_top
+
 # Targets by level
 synth-slice: $(SLICE_BUILD)/synth/psb_slice.v
 place-slice: $(SLICE_BUILD)/place.odb
