@@ -16,10 +16,8 @@ global_connect
 read_sdc constraints/$design.sdc
 
 # Buffer each port that meets logic
-# Ports that meet only registers, clock gates or buffers keep their net. A level that
-# names block_port_buffers also buffers ports that meet a hardened block's pins: the
-# sign-off counts those pins as logic (electrical: port_buffers), as on the top's load
-# ports, which pass straight to the slices.
+# Ports that meet only registers, clock gates, buffers or a slice's pins keep their net:
+# at the top a buffer on each consumer port would add about 950 cells to the north strip.
 # The buffers are kept from the repairs, whose setup passes otherwise take them out.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $port_buffer]
@@ -30,11 +28,7 @@ foreach bterm [$block getBTerms] {
   set meets_logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} {
-      if {[info exists block_port_buffers] && $block_port_buffers && [$master getName] ni $level_macros} {
-        set meets_logic 1
-      }
-    } elseif {![regexp {^(SDF|DFF|DLL|ICG|BUF|INV|TIE)} [$master getName]]} {
+    if {![$master isBlock] && ![regexp {^(SDF|DFF|DLL|ICG|BUF|INV|TIE)} [$master getName]]} {
       set meets_logic 1
     }
   }

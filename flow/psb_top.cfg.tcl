@@ -133,9 +133,6 @@ set place_options {}
 set place_padding {{gen_consumer?*u_pop/* 4}}
 set setup_margin 20
 
-# Port buffers also on the consumer ports that pass straight to a slice (flow/place.tcl)
-set block_port_buffers 1
-
 # Scan
 # The top's own four chains use bits 32 to 35; bits 0 to 31 pass through the slices.
 set scan_chains 4
