@@ -187,6 +187,12 @@ $(eval $(call handoff_views,psb_top))
 handoff: handoff-psb_slice handoff-psb_top
 .PHONY: handoff handoff-psb_slice handoff-psb_top
 
+# Picture of the routed top, drawn in OpenROAD's viewer without a display
+image-top: $(TOP_BUILD)/final/psb_top.def
+	DESIGN=psb_top DEF_FILE=$(TOP_BUILD)/final/psb_top.def IMAGE_FILE=$(TOP_BUILD)/psb_top_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
+.PHONY: image-top
+
 # Targets by level
 synth-slice: $(SLICE_BUILD)/synth/psb_slice.v
 place-slice: $(SLICE_BUILD)/place.odb

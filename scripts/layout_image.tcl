@@ -5,6 +5,9 @@ set design $::env(DESIGN)
 set def_file $::env(DEF_FILE)
 set image_file $::env(IMAGE_FILE)
 set build_dir [file dirname $def_file]
+if {[file tail $build_dir] eq "final"} {
+  set build_dir [file dirname $build_dir]
+}
 set corner SS
 source flow/asap7.cfg.tcl
 source flow/$design.cfg.tcl
@@ -22,6 +25,12 @@ foreach view $block_views {
 }
 read_def $def_file
 
-# Draw cells and macros without wires or power
+# Draw the signal wires, cells and macros, without the supply nets and the fillers,
+# at the width that IMAGE_WIDTH gives (2400 pixels unless set)
+set image_width 2400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set image_width $::env(IMAGE_WIDTH)
+}
 puts "layout_image: drawing $design into $image_file"
-save_image -width 1200 -display_option {Nets/* false} $image_file
+save_image -width $image_width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} $image_file
