@@ -130,7 +130,9 @@ passing covers its row only at those sizes.
        fails in the cluster by 77 ps, and short outputs fail hold.
      - Flat timing also checks every ``core_clk`` port against an external
        clock with 600 ps insertion.
-     - flat-timing script, not built yet, planned
+     - flat-timing script (``make own-flat``) runs; on runs/007 inputs miss
+       setup by up to 158.5 ps and outputs miss hold by up to 157.8 ps at SS,
+       so the row stays open
    * - S3
      - high
      - A push of a new line waits for a victim entry while younger pushes to

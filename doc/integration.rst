@@ -27,7 +27,11 @@ Because the cluster's clock arrives about 100 ps after the block's own, every
 600 ps insertion. At FF that check uses 600 ps scaled by the block's own ratio
 of fast to slow insertion, until you give the cluster's own fast figure. The
 measured insertion and skew come from the clock report of the routed
-top, and the check runs in the flat-timing script, which is not built yet.
+top (``make own-clock``), and the check runs in the flat-timing script
+(``make own-flat``). On the routed design of runs/007 the flat insertion is
+489.2 ps at most and the skew 112.7 ps, over its limit; against the cluster's
+clock, inputs miss setup by up to 158.5 ps and outputs miss hold by up to
+157.8 ps at SS. Both are open.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and needs no balance against it or
 against the cluster.

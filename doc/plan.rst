@@ -567,7 +567,8 @@ E = 600 ps sees every ``core_clk`` port shifted by D = E - L. The flat-timing
 script therefore also times every ``core_clk`` port against an external clock
 with the cluster's insertion and closes setup and hold there. At FF it uses
 E = 600 ps x L(FF) / L(SS), the block's own ratio of fast to slow insertion,
-until the cluster states its fast figure. That check is not built yet.
+until the cluster states its fast figure. The flat-timing script makes that
+check (``make own-flat``); it fails on runs/007 (see the integration notes).
 
 .. list-table::
    :header-rows: 1
