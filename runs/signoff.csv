@@ -1,0 +1,38 @@
+name,figure,value
+psb_slice,bench_load_hit_cycles,5
+psb_slice,bench_mesh_out_pct,50
+psb_slice,bench_newline_gbps,20.853
+psb_slice,bench_push_gbps,28.803
+psb_slice,bench_window_end_ns,5970.5
+psb_slice,bench_window_start_ns,2637.5
+psb_slice,cell_area_um2,7309.32
+psb_slice,core_area_um2,23961.1
+psb_slice,die_area_um2,24306.8
+psb_slice,excepted_endpoints,0
+psb_slice,exceptions,2
+psb_slice,hold_slack_ns,0.01526
+psb_slice,period_ns,1.111
+psb_slice,power_mw,51.2416
+psb_slice,setup_slack_ns,0.116504
+psb_slice,synth_cells,34143
+psb_slice,timed_endpoints,57157
+psb_slice,wire_length_um,481241
+psb_top,bench_load_hit_cycles,5
+psb_top,bench_mesh_out_pct,50
+psb_top,bench_newline_gbps,20.853
+psb_top,bench_push_gbps,28.803
+psb_top,bench_window_end_ns,5970.5
+psb_top,bench_window_start_ns,2637.5
+psb_top,cell_area_um2,9590.07
+psb_top,core_area_um2,152367
+psb_top,die_area_um2,153295
+psb_top,excepted_endpoints,968
+psb_top,exceptions,13
+psb_top,hold_slack_ns,-0.026132
+psb_top,max_delays_ns,8
+psb_top,period_ns,1.111
+psb_top,power_mw,247.826
+psb_top,setup_slack_ns,0.032611
+psb_top,synth_cells,36795
+psb_top,timed_endpoints,77622
+psb_top,wire_length_um,1.10928e+06
