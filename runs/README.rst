@@ -6,7 +6,9 @@ Each row is one run of the flow that decided something. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 33 ps of setup
 uncertainty. Until the clock tree is built, clocks are ideal; after it they are propagated. Cells are the placed
 instances without taps and fill, and area is their cell area. Overflow and DRC
-counts stay empty until the design is routed.
+counts stay empty until the design is routed. In the rows of sign-off runs,
+slack and hold are the sign-off's worst over its corners and modes, and cells are
+its count of placed cells.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +68,6 @@ counts stay empty until the design is routed.
      -
      - 44,806
      - 9,322
-
    * - 005
      - work tree before 8bd65fa
      - slice
@@ -89,6 +90,50 @@ counts stay empty until the design is routed.
      - 409
      - 53,038
      - 9,086
+   * - 006
+     - 8f04f1a
+     - slice
+     - whole sign-off (FAIL: gatesim)
+     - +112.0
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 43,544
+     - 7,310
+   * - 006
+     - 8f04f1a
+     - top
+     - whole sign-off (FAIL: eight checks)
+     - +32.6
+     - 0
+     - -26.1
+     - 0
+     - 0
+     - 58,604
+     - 9,590
+   * - 007
+     - ecb4e82
+     - slice
+     - whole sign-off (PASS)
+     - +116.5
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 43,542
+     - 7,309
+   * - 007
+     - ecb4e82
+     - top
+     - sign-off without DRC and function
+     - +26.7
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 55,411
+     - 9,219
 
 Records
 =======
@@ -100,5 +145,8 @@ Records
 - `004 <004-mutants.rst>`_: the mutant checks and the survivors they left.
 - `005 <005-first-full-pass.rst>`_: the first pass through the clock tree and
   routing, and the project's own checks on it.
-- `005 <005-first-full-pass.rst>`_: the first pass through the clock tree and
-  routing, and the project's own checks on it.
+- `006 <006-whole-sign-off.rst>`_: the first whole sign-off runs of both
+  levels, the closing stage, and the tries at the clock skew.
+- `007 <007-slice-signed-off.rst>`_: both levels rebuilt; the slice signed off,
+  the top's sign-off and the own checks on the routed pair. The excerpts of the
+  sign-off reports are in ``reports/``.
