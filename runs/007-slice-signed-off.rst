@@ -96,3 +96,12 @@ The project's own checks on the routed pair (``make own-checks``):
 
 The self-tests of the own checks (``make own-selftest``) passed: each check
 failed on its bad input.
+
+A try at the top's clock slew
+=============================
+
+With the tree aimed at 50 ps of clock slew in place of 60, the rebuilt top read
+setup -62.6 ps after repair at global route (against -17.7 ps at 60), its detailed
+route left 898 violations, and the closing stage's further route 28 of them
+(against 2 to 3 before). The run was stopped there as not converging, and the
+setting was not committed; the clock slew stays open.
