@@ -32,3 +32,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.033]
+
+# outline at RTL freeze: the slice's cells and 5,969 um2 of macros at 54%
+# utilization, about 142 x 180 um at most
+[[goal]]
+figure = "die_area_um2"
+max = 25500

@@ -85,3 +85,9 @@ min = 28.8
 [[goal]]
 figure = "bench_load_hit_cycles"
 max = 5
+
+# outline at RTL freeze: four slices of at most 25,500 um2, 10 um channels and
+# edge strips, a 13.5 um north strip, at 2.5:1, about 617 x 247 um
+[[goal]]
+figure = "die_area_um2"
+max = 153000
