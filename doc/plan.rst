@@ -314,11 +314,13 @@ the rest is counted from the units.
    * - total
      - about 9,860
 
-A slice was estimated at 25,000 cells as placed, with a locked ceiling of
-50,000, and the top at 16,000 cells of its own, with a ceiling of 32,000.
-``PENDING_ENTRIES`` (16 planned, 8 to 32 accepted) is set once, from the count
-after the first placement with its repair, to bring the placed count of four
-slices and the top nearest 116,000.
+The synthesized slice has 10,937 flops (runs/001, runs/007).
+
+The first estimates were 25,000 cells a slice as placed and 16,000 cells of the
+top's own logic, about 116,000 for the block. ``PENDING_ENTRIES`` (16 planned,
+8 to 32 accepted) was set once, from the count after the first placement with
+its repair, to bring the placed count of four slices and the top nearest that
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -338,12 +340,44 @@ slices and the top nearest 116,000.
      - about 190,000
 
 ``PENDING_ENTRIES`` is therefore 8, the lowest value accepted and the one
-nearest to 116,000. Even so the block is about 74,000 cells over that figure,
-and the top's own 45,106 cells are above its ceiling of 32,000. Each push entry
-adds about 1,800 placed cells, 580 of them flops, so one step of
-``PENDING_ENTRIES`` moves a slice by about 580 x 0.3645 + 1,220 x 0.09 =
-320 um2 of cell area. The tree and hold repair add cells later, up to about
-13%, and those are counted separately.
+nearest to 116,000. Each push entry adds about 1,800 placed cells, 580 of them
+flops, so one step of ``PENDING_ENTRIES`` moves a slice by about
+580 x 0.3645 + 1,220 x 0.09 = 320 um2 of cell area.
+
+Even at 8 entries the block is about 1.7 times the first estimate. The estimate
+was low, chiefly for the top, whose credit table (4,096 flops) and gather beat
+buffers (4,848 flops) are more than half of its registers (runs/001). No
+function is cut or padded to meet the figure, and the planned sizes are
+corrected to the first placements:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Planned size (cells, as placed)
+     - First estimate
+     - Locked ``cells``
+   * - ``psb_slice``
+     - about 37,000 at 8 entries
+     - 25,000 at 16 entries
+     - 50,000
+   * - ``psb_top``, own logic
+     - about 45,000
+     - 16,000
+     - 32,000
+   * - block
+     - about 193,000
+     - 116,000
+     -
+
+The locked ``cells`` settings are the specification's and stay as they are. The
+sign-off holds each level's synthesized cells to at most 1.5 times its setting,
+75,000 and 48,000 cells, which synthesis meets with 33,650 cells for the slice
+at 8 entries and 35,102 for the top (runs/001). The top's placed count stays
+above 32,000 and is listed as open. The clock tree and hold repair add cells
+after placement, and these are counted separately: the routed slice of runs/007
+has 43,542 cells and the routed top 55,411, about 229,600 for the block.
 
 Floorplan
 =========
@@ -356,11 +390,12 @@ Floorplan
      - Size (um)
      - Contents
    * - die
-     - 604 x 253.8
+     - 604 x 248.4
      -
    * - north strip
      - 604 x 13.5
-     - consumer port buffers and the four pop buffers
+     - consumer port buffers, in the columns of their pins, and the four pop
+       buffers
    * - slice row
      - four slices of 138.5 x 175.5, channels 10 wide
      - slices 0 to 3 from west to east, all R0, clock pin at the middle of each
@@ -369,41 +404,60 @@ Floorplan
      - 10 wide
      - the pop paths of consumers 0 and 3
    * - south strip
-     - 604 x 64.8
-     - ingress, gather and clock entry at the centre, a distributor stage under
-       each slice pair, descriptor SRAM N under slice N, the ring node at the
-       west end
+     - 604 x 59.4
+     - ingress, gather output and clock entry at the centre; under each slice
+       its gather input buffers, its consumer's credit counters, its ring
+       controller and descriptor SRAM; a distributor stage under each slice
+       pair; the ring node at the west end
 
 Slice and die
 -------------
 
-The first estimate, made for 16 push entries, counted 14,500 scan flops at
-0.3645 um2 and 10,500 other cells at about 0.09 um2, and gave a slice of
-136 x 175 um. The outline now comes from the first synthesis with 8 entries
-(runs/002). The slice's cells with scan flops and taps take 6,493 um2, and 10%
-more for the tree and repair makes 7,142 um2. At the partition utilization of
-54% a slice then needs (7,142 + 5,969) / 0.54 = 24,280 um2. At a width of 0.79
-of the height this gives 138.5 x 175.5 um (24,307 um2), and the placed slice
-is 53.3% full.
+The slice's outline comes from its cells and its 5,969 um2 of SRAMs at the
+partition utilization of 54%. It was first drawn from the synthesis with 8
+entries (runs/002). The slice's cells with scan flops and taps took 6,493 um2,
+and 10% more for the tree and repair made 7,142 um2, so a slice needed
+(7,142 + 5,969) / 0.54 = 24,280 um2. At a width of 0.79 of the height this gave
+138.5 x 175.5 um.
 
-The south strip was first drawn at 54 um, a descriptor SRAM of 33.6 um with a
-band of rows above it, and the north strip at 8 um. The top's first global
-route overflowed in both (runs/005): only M2 to M6 run east and west across the
-south strip, which carries every slice's push and response buses to the middle,
-and the north strip holds the pop buffers where the descriptor paths leave the
-channels. The south strip is now 64.8 um (12 straps of 5.4 um, so the slices
-stay on the strap pitch) and the north strip 13.5 um. The die is 4w + 50 wide
-(four slices, three channels and two edge strips of 10 um) and h + 78.3 tall,
-so 4 x 138.5 + 50 = 604 um by 175.5 + 78.3 = 253.8 um, a ratio of 2.38.
-The requirements ask for an outline of about 2.5:1. The slices' row fixes the
-width, and the strips the height, so the ratio follows from the 54% partition
-utilization and the strips rather than being chosen: an exact 2.5:1 at this
-height would be 634.5 um wide, which puts 30 um more into channels, already at
-9.7 to 10.1 um against their limit of 12 um, or into edge strips that carry
-only the outer pop paths.
-Both sizes are redrawn whenever the
-synthesized area moves, and a change of 1,000 flops moves a slice by about
-740 um2.
+The routed slice of runs/007 holds 13,378 um2 of cells and macros by the flow's
+own count, 7,409 um2 of them cells and taps, and is 55.83% full. At 54% it would
+need (7,409 + 5,969) / 0.54 = 24,775 um2 of core, about 25,120 um2 of die. Of
+its cells, 972 are hold buffers that the closing stage put in for 37 endpoints,
+and their cause is to be fixed before the slice is resized. The slice's die area
+is therefore capped at 25,500 um2, and the slice stays 138.5 x 175.5 um
+(24,306.75 um2 of die) under that cap. Its core of 23,961 um2 holds 12,939 um2
+at 54%, so its cells and taps must come to about 6,970 um2, about 440 um2 less
+than in runs/007. If they do not, the height grows in steps of 2.7 um at the
+same width, and 178.2 um is the most that the top's cap allows with the strips
+below.
+
+The die is as wide as four slices, three channels and two edge strips,
+2 x 10 + 4 x 138.5 + 3 x 10 = 604 um, and as tall as the north strip, the slice
+row and the south strip, 13.5 + 175.5 + 59.4 = 248.4 um. That is
+150,033.6 um2, under the top's cap of 153,000 um2, which is the die of four
+slices at their cap (about 142 x 180 um) with the same strips and channels at
+2.5:1, about 617 x 247 um.
+
+The south strip is 11 pitches of the 5.4 um M6 and M8 supply straps, so each
+slice's origin stays on the straps' pitch. The first global route of the top
+overflowed at 54 um in the middle of the strip, where every slice's push and
+response buses met, and at 8 um in the north strip where the descriptor paths
+leave the channels (runs/005). The north strip became 13.5 um, and the south
+strip was 64.8 um in the runs since. At 59.4 um what serves one consumer stands
+under that consumer's slice, so that only the shared mesh buses cross the
+middle of the strip. The top's global route on this outline, with its
+congestion map, is judged before the outline is taken (see runs/README.rst).
+
+The ratio is 604 / 248.4 = 2.43:1, against the requirements' outline of about
+2.5:1. The width follows from the slice, whose width is held by its two facing
+SRAM pairs and by the strap pitch, and the height from the slice and the
+strips. A 617 um die with 142 um slices would need its slice pitch off the
+strap pitch, and a wider die at this height would put the extra width into
+channels, already 9.7 to 10.1 um against their limit of 12 um (runs/007), or
+into edge strips that carry only the outer pop paths. Both sizes are redrawn
+whenever the synthesized area moves, and a change of 1,000 flops moves a slice
+by about 740 um2.
 
 Inside a slice the four data SRAMs fill the north 84 um in two facing pairs,
 the left one of each pair mirrored (MY) so that both face a logic channel
@@ -421,16 +475,15 @@ descriptor, a valid and a pop return). At two M5 tracks a wire (0.096 um) it
 takes 6.3 um, and a 1 um keep-out against each slice and a pair of power straps
 bring the channel to 10 um, within the limit of 12 um. The middle channel
 carries straps only and keeps the same width, so that the slices sit at one
-pitch of 146 um.
+pitch of 148.5 um.
 
-The south strip carries the long horizontal buses on M4 and M6. Across the
-section under slice 1 about 970 wires run toward the centre. They are the
-response bus of slice 0 (304), the push and snoop bus from the ingress to the
-stage of slices 0 and 1 (353), the response bus of slice 1 (304) and the credit
-pulses. M4 and M6 give 54 / 0.048 + 54 / 0.064 = 1,968 tracks there (49% used).
-Beside a descriptor SRAM, which blocks M4 over its 33.6 um, they give
-425 + 843 = 1,268 (77% used before straps). The first global route of the top settles whether
-that section needs the SRAM moved out from under the buses.
+The south strip carries the long horizontal buses on M4 and M6. The first plan
+counted about 970 wires running toward the centre across the section under
+slice 1: the response bus of slice 0 (304), the push and snoop bus from the
+ingress to the stage of slices 0 and 1 (353), the response bus of slice 1 (304)
+and the credit pulses. At 59.4 um M4 and M6 give 59.4 / 0.048 + 59.4 / 0.064 =
+2,166 tracks there (45% used). Beside a descriptor SRAM, which blocks M4 over
+its 33.6 um, they give 538 + 928 = 1,466 (66% used before straps).
 
 The ring node sits at the west end of the south strip. Its ``ring_out`` wires
 cross the strip unregistered to the east pins, about 580 um, which the 5 ns
@@ -449,7 +502,7 @@ Pins
    * - top, north
      - 952
      - per consumer 172 load and 66 pop pins, within the 138.5 um above its
-       slice (one pin every 0.57 um)
+       slice (one pin every 0.58 um)
    * - top, south
      - 762
      - mesh in and out (644), snoops (42), ``core_clk``, ``core_rst_n``,
@@ -467,108 +520,86 @@ Pins
      - 739
      - every other slice port and ``core_clk`` at the middle
 
-The slice's 739 south pins take one pin every 0.187 um of its 138.5 um edge, so
-they alternate between M3 and M5, about 0.375 um apart on each layer.
+Each consumer's load pins, their port buffers in the north strip and the
+slice's ``ld_*`` pins stand in the same order and columns, so every load wire
+runs straight from north to south. The slice's 739 south pins take one pin
+every 0.187 um of its 138.5 um edge, so they alternate between M3 and M5, about
+0.375 um apart on each layer.
 
 Slice port budgets
 ------------------
 
 Every slice port except ``ld_*`` is launched and captured by flops, with credit
-flow control. The budgets below come from the distance to the other end in the
-top. They assume a flop clock-to-output of 70 ps and setup of 30 ps (ASAP7 LVT
-scan flop at SS), buffered wire at 1 ps per um (an estimate from the kit's layer
-RC with a repeater every 80 um, replaced by extraction), and 50 ps for the skew
-between a top register and a slice register. Budgets count from the mean clock
-arrival, out of the 1,111 - 33 = 1,078 ps that uncertainty leaves.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 28 12 16 16
-
-   * - Slice ports
-     - Other end in the top
-     - Distance (um)
-     - Budget at the slice pin (ps)
-     - Left inside the slice (ps)
-   * - ``psh_*``, ``snp_*``
-     - distributor stage under the slice pair
-     - 170
-     - input 300
-     - 778
-   * - ``rsp_credit``
-     - gather at the centre
-     - 315
-     - input 450
-     - 628
-   * - ``core_rst_n``
-     - reset flop beside the slice
-     - 50
-     - input 200
-     - 878
-   * - ``rsp_*``, ``psh_slot_free``, ``psh_entry_free``
-     - gather and distributor at the centre
-     - 315
-     - output 400
-     - 678
-   * - ``dsc_*``, ``evt_*``
-     - ring controller and counters under the slice
-     - 170
-     - output 250
-     - 828
-   * - ``ld_*`` inputs
-     - ``consN_ld_*`` pins across the 13.5 um north strip
-     - 10
-     - input 580
-     - 498
-   * - ``ld_*`` outputs
-     - ``consN_ld_*`` pins
-     - 10
-     - output 480
-     - 598
-
-Each input budget is the clock-to-output, the wire and the skew allowance,
-rounded up to 50 ps (for ``psh_*``, 70 + 170 + 50 = 290 becomes 300). Each
-output budget is the wire, the setup and the skew allowance. The ``ld_*``
-budgets are the top pin's 445 ps plus 35 ps for the port buffer and the north
-strip, and the inputs add the 100 ps of the external clock check under
-`Clock plan`_. In ``shift`` every slice port has 4.0 ns each way.
+flow control. Each budget comes from the distance to the register at the other
+end in the top. The slice's timing views carry them to the top, and the
+integration notes give each budget with its derivation under Slice budgets.
 
 ``ld_ready`` is its flop ANDed with ``core_rst_n``, so that no load is taken in
 the first reset cycle. The reset therefore also runs from the south pin to the
-north pin without a register, and that path gets 1,078 - 200 - 480 = 398 ps
-inside the slice for about 175 um of wire and the AND gate.
+north pin without a register, and that path gets 1,078 - 150 - 470 = 458 ps
+inside the slice for about 175 um of wire and the AND gate, out of the
+1,111 - 33 = 1,078 ps that uncertainty leaves.
 
 Clock plan
 ==========
 
-One ``core_clk`` tree starts at the south pin. Each slice states one internal
-insertion delay, about 280 ps, from its clock pin to its flops and SRAM clock
-pins, met within 25 ps in every placed context. The top's tree reaches the four
-slice pins within about 220 ps, matching the near slices (127 um from the pin)
-to the far ones (273 um), and balances its own flops and descriptor SRAMs to the
-slices' sinks. Flat insertion is then about 500 ps at SS, under the cap of
-600 ps, and skew across both levels stays at or below 100 ps. Registers on port
-paths stay within 55 ps (5% of the period) of their mean arrival, so the load
-registers inside the slices and the top's port registers form one balanced
-group.
+One ``core_clk`` tree starts at the south pin and feeds the top's flops and
+descriptor SRAMs and the clock pins of the four slices. Each slice states one
+internal insertion delay, from its clock pin to its flops and SRAM clock pins,
+met within 25 ps in every placed context. The stated figure is the one measured
+on the routed slice in its four places at SS, so that the top balances to what
+the slices really deliver. Measured on the slice of runs/007 that is 196 ps
+(194.6 to 196.9 ps in its four places). The top's tree balances its own flops and descriptor SRAMs
+to the slices' sinks.
+
+The cluster balances the cores and the mesh router to 600 ps, so the block's
+own sinks are placed at that balance point, not merely under it. At SS they
+stand in these windows, each sink counted at its mean arrival from the
+``core_clk`` pin, midway between its early and late arrival:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Sinks
+     - Arrival at SS
+   * - every flop and SRAM clock pin
+     - 500 to 600 ps
+   * - registers on ``core_clk`` port paths
+     - 550 to 600 ps
+   * - latest sink
+     - within about 35 ps of the mean
+
+The late arrival of every sink, derate included, stays at or below the cap of
+600 ps, and skew across both levels at or below 100 ps. The spread is narrowed
+first and the trunk lengthened after. The delay that brings the block to the
+balance point sits on the common trunk, between the ``core_clk`` pin and the
+first branch, so that clock reconvergence removes it from every internal path.
+It buys no internal setup and hides no skew. On the layout of runs/007, whose
+tree was built to an earlier plan, the flat mean was 376.6 ps and the skew
+112.7 ps, so the trunk needs about 200 ps once the spread is narrowed. A port
+path whose own length misses the cluster's clock is registered at the pin and
+never helped by moving the clock. The 450 ps path from ``mesh_out_ready`` into
+the gather is one such path.
 
 SRAM clock pins join the register tree after the tree is built, because the
 tree builder otherwise clocks them early on a separate macro tree. Insertion
-delay is never raised to buy setup. The ``ring_clk`` tree is small and local to
-the west end.
+delay is never raised at single sinks to buy setup. The ``ring_clk`` tree is
+small and local to the west end. The clock report (``make own-clock``) measures
+every figure of this section at SS and FF, and the figures of the coming layout
+are listed in runs/README.rst.
 
 External clock check
 --------------------
 
-The cluster balances the cores and the mesh router to 600 ps, while this block's
-flat insertion L is about 500 ps at SS. Sign-off counts port budgets from the
-block's own mean arrival, so a neighbour that launches and captures at
-E = 600 ps sees every ``core_clk`` port shifted by D = E - L. The flat-timing
-script therefore also times every ``core_clk`` port against an external clock
-with the cluster's insertion and closes setup and hold there. At FF it uses
-E = 600 ps x L(FF) / L(SS), the block's own ratio of fast to slow insertion,
-until the cluster states its fast figure. The flat-timing script makes that
-check (``make own-flat``); it fails on runs/007 (see the integration notes).
+Sign-off counts port budgets from the block's own mean arrival L, while a
+neighbour launches and captures at the cluster's E = 600 ps, so every
+``core_clk`` port is shifted by D = E - L. The flat-timing script
+(``make own-flat``) therefore also times every ``core_clk`` port against an
+external clock with the cluster's insertion, with on-chip variation on the
+block's whole clock path because the cluster's clock shares none of it, and
+both checks must close. At FF it uses E = 600 ps x L(FF) / L(SS), the block's
+own ratio of fast to slow insertion, until the cluster states its fast figure.
 
 .. list-table::
    :header-rows: 1
@@ -585,13 +616,15 @@ check (``make own-flat``); it fails on runs/007 (see the integration notes).
    * - output hold
      - slack shrinks by D
 
-At SS with L = 500 ps, D is 100 ps. A mesh input then keeps
-1,111 - 555 - 33 - 100 = 423 ps from its pin to the first register's setup,
-where sign-off alone would allow 523 ps, so a 500 ps input path passes sign-off
-and fails in the cluster by 77 ps. Snoop inputs keep 478 ps and consumer inputs
-533 ps. Every ``core_clk`` output needs at least D + 10 = 110 ps from the
-clock's mean arrival to its pin, so that it holds until the cluster's later
-capture edge. The port paths are built to these smaller figures.
+At the balance point, with L at about 565 ps, D is about 35 ps at SS. A mesh
+input then keeps 1,111 - 555 - 33 - 35 = 488 ps from its pin to the first
+register's setup, where sign-off alone would allow 523 ps. Snoop inputs keep
+543 ps and consumer inputs 598 ps. Every ``core_clk`` output needs at least
+D + 10 = 45 ps from the clock's mean arrival to its pin, so that it holds until
+the cluster's later capture edge, and the hold buffers that this takes at FF
+count within the 10% share. The port paths are built to these smaller figures.
+On runs/007, where L was 376.6 ps and D 223.4 ps, the check failed by 158.5 ps
+on input setup and by 157.8 ps on output hold at SS.
 
 Load-hit timing
 ===============
@@ -611,7 +644,7 @@ answer at edge t + 5. The SRAMs' clock-to-output is 218 ps, or 240 ps with the
      - Left for logic and wire (ps)
    * - ``consN_ld_*`` pin to request register
      - 1,111 - 33 - 445 - 30
-     - 603 (503 with the external clock)
+     - 603 (568 with the external clock)
    * - request register to access register
      - 1,111 - 33 - 70 - 30
      - 978, the arbiter's grant
@@ -626,7 +659,7 @@ answer at edge t + 5. The SRAMs' clock-to-output is 218 ps, or 240 ps with the
      - 978, the 28-bit compares and the way select
    * - output register to ``consN_ld_*`` pin
      - 1,111 - 33 - 445 - 70
-     - 563, and at least 110 for hold
+     - 563, and at least 45 for hold
 
 The figures leave out the 5% on-chip variation, which takes about 5% of each
 path's own delay. The SRAM clock may lag the read registers by several hundred
@@ -693,15 +726,20 @@ Power
 
 Slices have M1 rails, M2 to M6 straps and macro grids over the SRAMs' M4 pins,
 with their supply pins on M6. The top adds M8 and M9 meshes that drop to the
-slices' M6 pins and to M5 and M6 straps in the strips and channels. M7 carries
-signals only, apart from the via stacks between M8 and M6. The top is fed from
-bump-sized source areas on its M9 straps at a regular pitch, because single
-feed points overstate the drop of a real bump.
+slices' M6 pins and to M5 and M6 straps in the strips and channels. M6 and M8
+both run east to west, so a stacked via between them would draw a continuous M7
+strip along each strap. They are joined instead by sparse vertical M7 straps at
+their crossings, with cuts at the kit's spacing, and M7 otherwise carries
+signals. The top is fed from bump-sized
+source areas on its M9 straps at a regular pitch, because single feed points
+overstate the drop of a real bump.
 
 The static IR limit of 3% per rail is split between the levels, since their
 drops add. At 0.63 V that is 18.9 mV per rail, 0.8% (5.0 mV) inside a slice and
-2.2% (13.9 mV) at the top. The SRAMs draw 20 mW per slice and 8 mW in the top.
-The logic's power comes from the sustained workload's activity.
+2.2% (13.9 mV) at the top. The SRAMs draw 20 mW per slice and 8 mW in the top,
+which are estimates, and the logic's power comes from the sustained workload's
+activity. In runs/007 the slice dropped 0.743% and the top 0.972%, the top
+still with its earlier stacked M6 to M8 connection.
 
 Scan
 ====
@@ -709,13 +747,17 @@ Scan
 Full scan with clock gating. Each slice has eight chains and the top four, 36 in
 all, each with its own pin pair. Chains 0 to 7 are in slice 0, 8 to 15 in slice
 1, 16 to 23 in slice 2, 24 to 31 in slice 3 and 32 to 35 in the top. A slice's
-estimated 9,860 flops give chains of about 1,240 flops, 12.4 us a load at 100
-MHz, and the top's chain length follows from its flop count at the first
-synthesis. Every clock gate takes ``scan_en`` as its test enable, so the gated
-flops shift with the rest. Chains are stitched by location after the first
-global placement, and ``scan_out`` is 0 in the RTL. A chain never ends on a
-synchronizer's first stage, and a lockup latch joins flops of the two clocks.
-The scan shift simulation runs every chain.
+10,937 flops give chains of 1,367 or 1,368 flops. The top has 14,121 flops,
+about three times its first estimate, so its four chains hold 3,530 or 3,531
+flops each (runs/007) and set the shift length, 3,531 cycles a pattern,
+35.3 us at 100 MHz. The scan port count is part of the frozen interface and
+stays at 36.
+
+Every clock gate takes ``scan_en`` as its test enable, so the gated flops shift
+with the rest. Chains are stitched by location after the first global
+placement and reordered leaf by leaf after the clock tree, and ``scan_out`` is 0
+in the RTL. A chain never ends on a synchronizer's first stage, and a lockup
+latch joins flops of the two clocks. The scan shift simulation runs every chain.
 
 Protocol models
 ===============
@@ -743,8 +785,8 @@ SRAM-read cycle.
 Figures from runs
 =================
 
-No figure below has been measured yet. Each comes from the named run, and the
-runs record lists it once the run exists.
+Each figure below comes from the named run. The runs table in runs/README.rst
+and the run records give its values.
 
 .. list-table::
    :header-rows: 1
@@ -771,8 +813,14 @@ runs record lists it once the run exists.
    * - flat insertion and skew
      - clock report of the routed top
      - at most 600 ps and 100 ps
+   * - sinks and port registers at SS
+     - clock report of the routed top
+     - 500 to 600 ps and 550 to 600 ps
+   * - ports against the cluster's clock
+     - flat timing of the routed top
+     - setup and hold met at SS and FF
    * - slice utilization
-     - first floorplan run
+     - floorplan figures of each routed slice
      - 54%
    * - hold buffer area
      - each routed run
