@@ -2,123 +2,674 @@
 Glasgow-PSB integration notes
 =============================
 
-Glasgow-PSB is placed once in each cluster, 604 x 253.8 um, with its long north
+Glasgow-PSB is placed once in each cluster, 604 x 248.4 um, with its long north
 edge under the four consumer cores and its south edge facing the mesh router.
 Each consumer's load and pop ports sit on the north edge above that consumer's
 slice. Mesh, snoop, clock, reset and scan pins are on the south edge with
 ``core_clk`` at the centre. The register ring enters on the west edge and
-leaves on the east. These notes give what the cluster can rely on and what it
-must provide. The ports and registers are specified in the Glasgow-PSB
-interface specification, and the floorplan and budgets are derived in the
-Glasgow-PSB specification.
+leaves on the east. These notes give what you can rely on when you place the
+block in the cluster and what the cluster must provide. The ports and registers
+are specified in the Glasgow-PSB interface specification, and the floorplan,
+clock plan and budgets are derived in the Glasgow-PSB specification.
 
-Clock insertion
-===============
+Figures marked (estimate) rest on the slice's abstract or on the SRAMs'
+typical-only models. That covers every timing figure of a path through an SRAM
+or through the slice's timing view, every clock arrival that includes an SRAM
+clock pin, and every power and IR figure, which rest on the stated SRAM power.
+Each measured figure names the run that made it. The layout of runs/007 is the
+last one measured, and the figures of the coming layout are listed in
+runs/README.rst.
 
-The cluster balances the cores and the mesh router to 600 ps of ``core_clk``
-insertion at SS, and the block's flat insertion, from its ``core_clk`` pin to
-every flop and SRAM clock pin, stays at or below that figure. It is built to
-about 500 ps at SS, 280 ps inside each slice and about 220 ps in the top, with
-skew at or below 100 ps across both levels. Insertion delay is never raised to
-buy setup.
+Outline and pins
+================
 
-Because the cluster's clock arrives about 100 ps after the block's own, every
-``core_clk`` port is also timed against an external clock with the cluster's
-600 ps insertion. At FF that check uses 600 ps scaled by the block's own ratio
-of fast to slow insertion, until you give the cluster's own fast figure. The
-measured insertion and skew come from the clock report of the routed
-top (``make own-clock``), and the check runs in the flat-timing script
-(``make own-flat``). On the routed design of runs/007 the flat insertion is
-489.2 ps at most and the skew 112.7 ps, over its limit; against the cluster's
-clock, inputs miss setup by up to 158.5 ps and outputs miss hold by up to
-157.8 ps at SS. Both are open.
+The die is 604 x 248.4 um (150,033.6 um2), with its origin at the south-west
+corner. Pins on the north and south edges are on M5 and pins on the west and
+east edges on M4. The pin placer puts each pin within the stretch of its group
+below, and the top's LEF in each hand-off gives every pin's exact place.
 
-``ring_clk`` is asynchronous to ``core_clk`` and needs no balance against it or
-against the cluster.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 26 16
+
+   * - Edge
+     - Ports
+     - Stretch (um)
+     - Pins
+   * - north
+     - ``cons0_ld_*``, ``cons0_pop_*``
+     - x 10.0 to 148.5
+     - 238
+   * - north
+     - ``cons1_ld_*``, ``cons1_pop_*``
+     - x 158.5 to 297.0
+     - 238
+   * - north
+     - ``cons2_ld_*``, ``cons2_pop_*``
+     - x 307.0 to 445.5
+     - 238
+   * - north
+     - ``cons3_ld_*``, ``cons3_pop_*``
+     - x 455.5 to 594.0
+     - 238
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 12.0 to 22.0
+     - 16
+   * - south
+     - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - x 160.5 to 170.5
+     - 16
+   * - south
+     - ``snoop_*``
+     - x 172.0 to 200.0
+     - 42
+   * - south
+     - ``mesh_in_*``
+     - x 202.0 to 294.0
+     - 322
+   * - south
+     - ``core_rst_n``, ``scan_en``, ``test_mode``
+     - x 296.0 to 300.0
+     - 3
+   * - south
+     - ``core_clk``
+     - x 302.0
+     - 1
+   * - south
+     - ``mesh_out_*``
+     - x 305.0 to 397.0
+     - 322
+   * - south
+     - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - x 399.0 to 412.0
+     - 8
+   * - south
+     - ``scan_in[23:16]``, ``scan_out[23:16]``
+     - x 433.5 to 443.5
+     - 16
+   * - south
+     - ``scan_in[31:24]``, ``scan_out[31:24]``
+     - x 582.0 to 592.0
+     - 16
+   * - west
+     - ``ring_in_*``, ``ring_clk``, ``ring_rst_n``
+     - y 60.0 to 188.4
+     - 20
+   * - east
+     - ``ring_out_*``
+     - y 60.0 to 188.4
+     - 18
+
+Each consumer's load pins stand in the columns of the slice's ``ld_*`` pins
+that they feed, so each load wire runs straight through the north strip. Each
+scan pin group stands under the outer end of its slice, nearest the
+slice's own scan pins.
+
+Clock
+=====
+
+``core_clk`` enters at the middle of the south edge. The block assumes that
+the cluster delivers the clock to the neighbouring cores and to the mesh router
+600 ps after the moment at which it reaches this pin at SS, the cluster's
+balance point, and its own sinks are placed there. At FF it assumes
+600 ps x L(FF) / L(SS), the block's own ratio of fast to slow mean insertion
+(371.0 ps on runs/007), until you state the cluster's fast figure. Skew is
+counted across both levels, from the earliest to the latest sink of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Insertion from the ``core_clk`` pin
+     - Plan at SS
+     - runs/007 at SS (estimate)
+     - runs/007 at FF (estimate)
+   * - every flop and SRAM clock pin, mean arrival
+     - 500 to 600 ps
+     - 346.5 to 459.2 ps
+     - 199.1 to 314.2 ps
+   * - mean of all sinks
+     - about 565 ps
+     - 376.6 ps
+     - 232.9 ps
+   * - latest late arrival
+     - at most 600 ps
+     - 489.2 ps
+     - 334.5 ps
+   * - registers on ``core_clk`` port paths, mean arrival
+     - 550 to 600 ps
+     - 344.4 to 414.4 ps
+     - 199.4 to 268.6 ps
+   * - skew across both levels
+     - at most 100 ps
+     - 112.7 ps
+     - 115.1 ps
+
+The tree of runs/007 was built to an earlier plan, which put the block's sinks
+under 600 ps rather than at it, so its sinks lie below both windows and its
+skew is over the limit. The plan adds the missing delay on the common trunk
+between the pin and the first branch once the spread is narrowed, so that it
+moves every sink alike and leaves internal timing as it is. The SS figures of
+runs/007 but the port registers' are from its own checks. The port register
+figures and the FF figures were measured afterwards by the clock report on the
+same layout, with
+the slice's parasitics from its sign-off extraction, because the flow's own
+slice parasitics of runs/007 had been replaced by a later build. At SS that
+extraction reads the slice's insertion 0.4 ps below the flow's.
+
+The clock report (``make own-clock``, in ``build/own/clock_report.txt``) is part
+of the hand-off. It gives these figures at SS and FF, each port interface's
+registers with their arrivals, and the count of sinks and port registers
+outside their windows at SS. ``ring_clk`` is asynchronous to ``core_clk`` and
+needs no balance against it or against the cluster.
 
 Port budgets
 ============
 
 Budgets count from the block's mean clock arrival, with uncertainty of 33 ps
-for setup and 10 ps for hold. Every port is timed with a ``BUFx4_ASAP7_75t_L``
-driver and a 5 fF load.
+for setup and 10 ps for hold in both modes. Every port is timed with a
+``BUFx4_ASAP7_75t_L`` driver and a 5 fF load. The minimum budget of every data
+port is 0 ps in and out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 18 34
+   :widths: 24 10 12 12 20 22
 
    * - Ports
-     - ``func``, in and out
-     - ``shift``, in and out
-     - Left to the block against the cluster's clock at SS
+     - Clock
+     - ``func``
+     - ``shift``
+     - Left to the block against the mean (``func``)
+     - Left against the cluster's clock at SS (plan)
    * - ``mesh_*``
+     - core
      - 555 ps
      - 4.0 ns
-     - inputs 423 ps to the first register
+     - 523 ps
+     - inputs 488 ps
    * - ``snoop_*``
+     - core
      - 500 ps
      - 4.0 ns
-     - inputs 478 ps
+     - 578 ps
+     - inputs 543 ps
    * - ``cons*``
+     - core
      - 445 ps
      - 4.0 ns
-     - inputs 533 ps
+     - 633 ps
+     - inputs 598 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - core
+     - 333 ps
+     - 4.0 ns
+     - 745 ps
+     - inputs 710 ps
    * - ``ring_in_*``, ``ring_out_*``
+     - ring
      - 2.0 ns
      - 4.0 ns
+     - 2,967 ps
      - not affected
    * - every ``core_clk`` output
      -
      -
-     - at least 110 ps from the clock to the pin, for hold
+     -
+     - at least 10 ps for hold
+     - at least 45 ps from the clock to the pin, for hold
+
+The column against the mean is what the block keeps from an input pin to its
+first register's setup, or from its last register's clock to an output pin:
+the period less the uncertainty and the budget. Against the cluster's clock,
+every ``core_clk`` port shifts by D, the cluster's 600 ps less the block's mean
+arrival, which the plan puts at about 35 ps at SS. Inputs lose D of setup and
+outputs need D more of hold. The flat-timing script (``make own-flat``) times
+both, in ``func`` and ``shift`` at SS and FF.
+
+In ``func`` ``test_mode`` is held at 0, and in ``shift`` ``scan_en`` and
+``test_mode`` are held at 1, as static inputs. ``core_rst_n`` and ``ring_rst_n``
+are asynchronous in ``func``: each has an arrival at its own clock's edge and
+a bound of 1.0 ns from the pin to its two-flop synchronizers, with the clock
+latency left out and no hold check. In ``shift`` the tester drives them in step
+with its clock, with 4.0 ns of input delay.
+
+On runs/007 flat timing met setup and hold against the mean in both modes at SS
+and FF (``func`` at SS: setup +36.3 ps, hold +21.2 ps; at FF: +253.5 ps and
++9.9 ps) (estimate). Against the cluster's clock it failed, with D at 223.4 ps:
+input setup -158.5 ps at SS (``mesh_out_ready`` into the gather), and output
+hold -157.8 ps at SS (``mesh_out_side``) and -102.1 ps at FF (``cons2_ld_data``)
+(estimate). These stand open until the tree reaches the balance point.
 
 The load port is the only path through the block without a register between
 its pins and the slice. Its inputs are captured and its outputs launched by
-registers inside slice N, which belong to the same balanced group as the top's
-port registers.
+registers inside slice N, which belong to the same group of port registers as
+the top's own.
 
-Slice budgets and hold
-======================
+Slice budgets
+=============
 
-Each slice carries port budgets derived from its distance to the other end in
-the top, listed in the Glasgow-PSB specification under Slice port budgets. The
-top holds the other part of each path. Every top-to-slice signal except the
-load port runs from a flop to a flop, so hold on these buses depends on the
-clock skew between a top register and a slice register, which is at most the
-50 ps that each budget allows. The slice is built with a minimum input delay of
-0 ps at its pins, so it closes hold on its own for data launched at the mean
-arrival. Hold is closed flat at FF with extracted parasitics and 5% on-chip
-variation across both levels, and the hold buffers that this adds count toward
-the 10% ceiling on hold buffer area.
+The slice is hardened once and timed with its own constraints. Its budgets
+below count from the slice's mean clock arrival and are carried into the
+top's timing by the slice's views. The top keeps the rest of each path.
 
-Power
-=====
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 10 10 11 11
 
-The top's supply meshes are on M8 and M9, and they drop through via stacks onto
-each slice's supply pins on M6 and onto M5 and M6 straps in the strips and
-channels. M7 carries signals only, apart from those via stacks. The static IR
-limit of 3% per rail is split, 0.8% inside a slice and 2.2% at the top. The
-top's share was set with bump-sized feeds on its M9 straps at a regular pitch,
-so the chip's bumps must reach M9 at a similar pitch for the share to hold. The
-SRAMs draw an estimated 88 mW in all (20 mW per slice, 8 mW in the top).
+   * - Slice ports
+     - Other end in the top
+     - Input ``func``
+     - Output ``func``
+     - ``shift``, each way
+     - Minimum, each way
+   * - ``psh_*``, ``snp_*``, ``rsp_credit``, ``core_rst_n``
+     - distributor stage under the slice pair, the gather's credit return, the
+       reset flop beside the slice
+     - 150 ps
+     -
+     - 4.5 ns
+     - 0 ps
+   * - ``psh_slot_free``, ``psh_entry_free``, ``rsp_*``, ``dsc_*``,
+       ``evt_*``
+     - distributor and gather, ring controller and counters in the south strip
+     -
+     - 150 ps
+     - 4.5 ns
+     - 0 ps
+   * - ``ld_valid``, ``ld_addr``
+     - ``consN_ld_*`` pins across the north strip
+     - 470 ps
+     -
+     - 4.5 ns
+     - 0 ps
+   * - ``ld_ready``, ``ld_rvalid``, ``ld_hit``, ``ld_data``
+     - ``consN_ld_*`` pins across the north strip
+     -
+     - 470 ps
+     - 4.5 ns
+     - 0 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - the top's scan pins on the south edge
+     - 555 ps
+     - 555 ps
+     - 4.5 ns
+     - 0 ps
+
+``core_clk`` has the top's period and uncertainty in each mode, and
+``test_mode`` is held at 0 in ``func`` and at 1 in ``shift``, with ``scan_en``.
+
+Each budget comes from the distance to the other end in the top:
+
+- South ports. A south port's register in the top sits at most about 110 um
+  away, because the distributor stage under the slice pair is 82 um along the
+  strip from the slice's centre and the strip's registers lie up to 30 um below
+  the slice's edge. At SS that route costs about 55 ps of clock-to-output and
+  65 ps of buffered wire, so the top keeps 150 ps at each south port and the
+  slice 1,111 - 33 - 150 = 928 ps.
+- Load port. The top's budget at the consumer pins is 445 ps, and the port
+  buffer and the north strip add about 25 ps on the way to the slice's north
+  edge, so the slice sees 470 ps each way and keeps 608 ps.
+- Scan ports. The top's scan pins get 333 ps, and the route of about 250 um
+  from the middle of the south edge to the outer slices takes the slice's share
+  to half of the period, 555 ps.
+- ``shift``. Every slice port gets 4.5 ns of the 10 ns period, each way.
+
+Every minimum budget is 0 ps, in and out. The slice closes hold at its inputs
+for data that changes right at its mean clock arrival, and its outputs hold for
+a capture with no delay outside. The top's flat timing relies on this: a top
+register that launches into a slice, or captures from one, needs no hold delay
+of its own beyond the clock skew between the two registers, which the flat
+timing counts. Hold is closed flat at FF with extracted parasitics and 5%
+on-chip variation across both levels, and the hold buffers that this adds count
+toward the 10% ceiling on hold buffer area.
+
+The slice states one insertion delay, from its ``core_clk`` pin to its flops
+and SRAM clock pins, which the top's tree balances to. The flow settings state
+it at SS. The other corners are measured figures, not stated ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 30 38
+
+   * - Corner
+     - Stated
+     - Slice alone, mean (estimate)
+     - In its four places, mean (estimate)
+   * - SS
+     - 196 ps
+     - 209.7 ps (runs/007)
+     - 194.6 to 196.9 ps (runs/007)
+   * - TT
+     - not stated
+     - 153.9 ps
+     - 146.3 to 147.6 ps
+   * - FF
+     - not stated
+     - 124.4 ps
+     - 119.9 to 120.9 ps
+
+The slice alone is timed with the ``BUFx4_ASAP7_75t_L`` driver of its own
+constraints on ``core_clk``, which adds about 15 ps at SS that a placed slice,
+driven by the top's tree, does not see. The stated figure is therefore the one measured
+in the four places. The TT and FF figures were measured by the clock report on
+the layout of runs/007, with the slice's sign-off parasitics as described under
+`Clock`_. Each placed copy must come within 25 ps of the stated figure at SS,
+and within 25 ps of the slice alone at the other corners. The slice's timing
+view at each corner carries the insertion as ``core_clk``'s
+``min_clock_tree_path`` and ``max_clock_tree_path``, at nominal delay without
+the 5% derate.
 
 The slice abstract
 ==================
 
-The slice is hardened once and placed four times, ``u_slice0`` to
-``u_slice3``, west to east at a pitch of 146 um, all R0. Its abstract has the
-138.5 x 175.5 um outline, obstructions on M1 to M6, signal pins on M3 and M5 along
-the north and south edges, ``core_clk`` at the middle of the south edge, and
-supply pins on M6. The top routes over the slices on M7 only.
+The slice is placed four times, ``u_slice0`` to ``u_slice3``, west to east, all
+R0, each with its south-west corner at x = 10.0 + 148.5 N um and y = 59.4 um, a
+pitch of 148.5 um. Its abstract has the 138.5 x 175.5 um outline, obstructions
+on M1 to M6, signal pins along the north (``ld_*``) and south edges,
+``core_clk`` at the middle of the south edge, and supply pins on M6. The top
+routes its signals over the slices on M7.
 
 Its timing views, one per corner, are each written in a session of their own,
 because a session with several corners loaded gives the fast view the slow
-clock-to-output. They are written from an SDC without the slow library's
-driving cells, and they carry the slice's stated insertion of about 280 ps,
-which the top's tree takes into account when it balances to the slices' sinks.
-The top is timed with these views, so its own report leaves out the paths
-inside the slices. The flat-timing script times both levels together with
-extracted parasitics.
+clock-to-output. They are written from the slice's constraints without the
+driving cells, so that the top does not count a driver twice, and with nominal
+delays apart from the SRAMs' own margin. The top is timed with these views, so
+its own sign-off report leaves out the paths inside the slices and its figures
+rest on the abstract (estimate). The flat-timing script times both levels
+together with extracted parasitics.
+
+Power
+=====
+
+The top's supply pins are its VDD and VSS straps on M9, 1.6 um wide, each net
+every 10.8 um. The top's M8 straps lie over the M6 straps of the strips and of
+the slices, which share one pitch and offset, and both run east to west, so
+sparse vertical M7 straps join them at their crossings. No continuous M7 strip
+is drawn, and M7 otherwise carries signals.
+
+The top's IR share was set with the supplies entering through bump-sized
+areas on the M9 straps, at the pitch below. The chip's bumps must reach M9 at a
+similar pitch for the share to hold, because single feed points overstate the
+drop of a real bump.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bump model of the top
+     - Value
+   * - bump size
+     - 16 x 16 um, on the M9 straps
+   * - pitch of one rail's bumps
+     - 50 um in x and y
+   * - offset between the VDD and VSS rows
+     - 25 um in x
+   * - first bump
+     - (27, 27) um
+   * - feed points
+     - every 4 um along each strap of the bump's net under it
+
+The static IR limit of 3% per rail is split between the levels, since their
+drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Share
+     - At 0.63 V
+     - runs/007 (estimate)
+   * - slice
+     - 0.8%
+     - 5.0 mV
+     - VDD 0.667%, VSS 0.743%
+   * - top
+     - 2.2%
+     - 13.9 mV
+     - VDD 0.902%, VSS 0.972%, with the earlier stacked M6 to M8 connection
+
+The SRAMs' power for IR analysis is stated in the requirements, not taken from
+their views, and every IR figure rests on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 20 30
+
+   * - Macro
+     - Count
+     - Each (estimate)
+     - In all (estimate)
+   * - ``fakeram_256x128``
+     - 16
+     - 4.0 mW
+     - 64 mW
+   * - ``fakeram7_64x28``
+     - 16
+     - 1.0 mW
+     - 16 mW
+   * - ``fakeregfile_128x64``
+     - 4
+     - 2.0 mW
+     - 8 mW
+
+That is 20 mW per slice and 8 mW in the top, 88 mW in all. The logic's power
+comes from the sustained workload's activity: 51.2 mW per slice and 247.8 mW
+for the top with its four slices in runs/007 (estimate).
+
+Scan
+====
+
+There are 36 chains, each with its own ``scan_in`` and ``scan_out`` pin on the
+south edge. They shift at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and
+the longest sets the shift length, 3,531 cycles a pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 26 46
+
+   * - Chains
+     - Level
+     - Flops (runs/007)
+     - ``scan_out`` against ``scan_in`` (runs/007)
+   * - 0 to 7
+     - slice 0
+     - 1,367, chain 7 1,368
+     - inverted, chain 7 upright
+   * - 8 to 15
+     - slice 1
+     - 1,367, chain 15 1,368
+     - inverted, chain 15 upright
+   * - 16 to 23
+     - slice 2
+     - 1,367, chain 23 1,368
+     - inverted, chain 23 upright
+   * - 24 to 31
+     - slice 3
+     - 1,367, chain 31 1,368
+     - inverted, chain 31 upright
+   * - 32 to 35
+     - top
+     - 3,530, chain 35 3,531
+     - upright, chain 35 inverted
+
+A chain's output is inverted where it passes an odd number of flops with an
+inverted output, so your patterns must follow the polarity of the netlist they
+test. The scan shift simulation (``make own-scan``) prints each chain's length
+and polarity for the routed netlists.
+
+Each slice's eight chains are stripes of the slice from west to east, and the
+top's four are stripes of the top. Within a chain the flops run by place, and
+those of ``ring_clk`` stand together between flops of ``core_clk``, the clock
+of the scan pins. A lockup latch (``DLLx1_ASAP7_75t_L``, open while its clock
+is low) joins the last flop of one clock to the first of the next. In runs/007
+only top chain 33 changes clock, through two lockup latches. No chain ends on a
+synchronizer's first stage.
+
+A test session runs as follows. The interface specification gives the rules
+of ``shift`` under Resets.
+
+#. Set ``test_mode`` and ``scan_en`` to 1. The reset synchronizers' outputs are
+   then bypassed by the raw reset pins.
+#. Run ``core_clk`` and ``ring_clk`` in step at 10 ns. In ``shift`` both clock
+   pins carry the tester's clock, and the chains cross between the two clocks
+   only through lockup latches.
+#. Shift each pattern in and the previous response out in 3,531 cycles. While
+   ``test_mode`` is high every flop shifts its chain, so the ports carry the
+   chains' contents and the port rules of the interface specification do not
+   hold.
+#. Leave test mode with both resets asserted: lower ``core_rst_n`` and
+   ``ring_rst_n``, lower ``test_mode``, and hold both resets for at least
+   20 ns after it with both clocks running, since the synchronizers restart from
+   the chains' contents.
+
+The project times ``func`` and ``shift`` only. A capture cycle, with
+``test_mode`` at 1 and ``scan_en`` at 0, is not a timed mode, so capture at the
+functional clock rate is not covered by the block's timing.
+
+Resets
+======
+
+Each reset is asserted asynchronously at its pin, passes a two-flop
+synchronizer in its own domain, and then resets flops synchronously. Hold each
+reset low for at least 20 ns (four ``ring_clk`` cycles) with both clocks
+running. At power-up assert both together. No port accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * -
+     - ``core_rst_n`` alone
+     - ``ring_rst_n`` alone
+   * - ports held at 0
+     - ``mesh_in_ready``, ``snoop_ready``, ``consN_ld_ready``,
+       ``mesh_out_valid``, ``consN_ld_rvalid``, ``consN_pop_valid``, from
+       the fifth ``core_clk`` edge after the fall
+     - ``ring_in_ready``, ``ring_out_valid``, from the fourth ``ring_clk``
+       edge after the fall
+   * - register ring
+     - keeps forwarding, and answers requests for this node with response
+       error
+     - stops
+   * - state
+     - stash, entries, channels, snoop numbers and credit counters cleared,
+       every line invalid, no writeback sent, rings empty, registers at their
+       reset values
+     - kept, registers included
+   * - lost
+     - pushes, refill notices and snoops not yet answered, and owned lines
+     - a ring request not yet answered, which gets no response (a write may or
+       may not take effect)
+
+Either reset clears the pointers of both ring FIFOs on both sides. The top's
+units and the slices leave a core reset on the same edge, because the
+synchronized reset reaches each slice through a flop stage beside it, so no
+top unit talks to a slice that is still in reset.
+
+A reset ends for a port at the first edge at which its ready is high again, or
+for an output at which its valid may rise, and a transfer at that edge is
+handled normally. The first access after each reset is then as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - After
+     - First access
+   * - ``core_rst_n``
+     - Mesh, snoop and load transfers are taken at the first edge at which
+       their readies are high. A ring request whose header is accepted within
+       4 ``ring_clk`` cycles after the core ports' readies rise may still be
+       answered with response error, and later ones are answered normally.
+       Registers are at their reset values, so write again any
+       ``CREDIT_LIMIT``, ``RING_BASE`` or ``DIR_NODE`` that you had set, and
+       producers start again from their full credit.
+   * - ``ring_rst_n``
+     - ``ring_in_ready`` rises only once the core side has left its copy of
+       the ring reset, so the first request after it is answered normally. If
+       the node took a beat of a message before the reset, it drops the rest
+       of that message, up to the fall of ``ring_in_valid``. A message whose
+       first beat is offered during the reset is taken whole once
+       ``ring_in_ready`` rises.
+
+The testbench run ``resets`` applies each reset alone in mid-message and a ring
+access in the first cycle after it ends (Glasgow-PSB design review, row R6).
+
+Register ring
+=============
+
+The ring is 16 bits wide on ``ring_clk``. A message is a header beat (kind,
+hops and tag) followed by an address for a read, or an address and data for a
+write, and a request with hops 0 is for this node. The node answers each of its
+requests once, in order, keeps up to four unanswered, and forwards every other
+message cut-through. The message format and the register rules are defined in
+the interface specification under Register ring and Registers. The map:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 22 12 20
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Note
+   * - 0x000 + 64c + p
+     - ``CREDIT_LIMIT[c][p]``
+     - RW, 8 bits
+     - 2
+     - each consumer's limits sum to at most 128
+   * - 0x100 + c
+     - ``RING_COUNT[c]``
+     - RO, 8 bits
+     - 0
+     -
+   * - 0x104 + c
+     - ``RING_BASE[c]``
+     - RW, 7 bits
+     - 0
+     - moves the ring when it is empty
+   * - 0x108 + c
+     - ``HIT_COUNT[c]``
+     - RW, 16 bits
+     - 0
+     - a write clears it
+   * - 0x10C + c
+     - ``MISS_COUNT[c]``
+     - RW, 16 bits
+     - 0
+     - a write clears it
+   * - 0x110
+     - ``DROP_COUNT``
+     - RW, 16 bits
+     - 0
+     - a write clears it
+   * - 0x111
+     - ``MALFORMED_COUNT``
+     - RW, 16 bits
+     - 0
+     - a write clears it
+   * - 0x112
+     - ``OVERFLOW_COUNT``
+     - RW, 16 bits
+     - 0
+     - a write clears it
+   * - 0x113
+     - ``DIR_NODE``
+     - RW, 6 bits
+     - 0
+     - before the first writeback
+   * - 0x114
+     - ``BLOCK_ID``
+     - RO, 16 bits
+     - 0x5053
+     -
+
+Any other address, and a write to a read-only register, is answered with
+response error and has no effect.
 
 What the chip must guarantee
 ============================
@@ -147,11 +698,14 @@ What the chip must guarantee
 - The register ring's master keeps the framing, accepts response error, and
   leaves at most four requests for this node unanswered before the node holds
   the ring.
+- The cluster's clock reaches the neighbouring cores and the mesh router at
+  600 ps at SS, the balance point that the block's port timing assumes.
 
-Scan
-====
+Hand-off
+========
 
-There are 36 chains, each with its own ``scan_in`` and ``scan_out`` pin on the
-south edge. Chains 0 to 7 are in slice 0, 8 to 15 in slice 1, 16 to 23 in slice
-2, 24 to 31 in slice 3 and 32 to 35 in the top. They shift at 100 MHz with
-``scan_en`` and ``test_mode`` at 1, and a slice chain holds about 1,240 flops.
+``make handoff`` writes each level's views to ``build/handoff/psb_slice`` and
+``build/handoff/psb_top``: the GDS, the LEF abstract, Liberty at SS, TT and FF,
+the netlist, the SPEF and the SDC, with their checksums. The clock report comes
+from ``make own-clock`` and the flat timing from ``make own-flat``, both under
+``build/own/``.
