@@ -26,6 +26,9 @@ if {![info exists route_closure_seconds]} {
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 10
 }
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin
+}
 
 # Violations that the route left
 set violations [route_violations $build_dir/reports/eco_drc_start.rpt]
@@ -42,7 +45,7 @@ if {$violations > 0} {
 # The fillers make way for the repair's cells and fill the rows again after it.
 set extract_args [concat [list -ext_model_file $extraction_rules] $extraction_options]
 remove_fillers
-repair_on_routed $eco_setup_margin $hold_margin [list $repair_slew_margin $repair_cap_margin] $extract_args \
+repair_on_routed $eco_setup_margin $eco_hold_margin [list $repair_slew_margin $repair_cap_margin] $extract_args \
   $route_closure_seconds
 filler_placement $fill_cells
 global_connect

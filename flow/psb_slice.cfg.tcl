@@ -5,11 +5,11 @@ set level_macros {fakeram_256x128 fakeram7_64x28}
 set block_views {}
 
 # Floorplan
-# Sized from synthesis: 6,493 um2 of cells with scan flops and taps, 10% more for the
-# tree and repair, and 5,969 um2 of SRAMs, over the 54% utilization, at a width of 0.79
-# of the height.
+# Sized from the routed cells and 5,969 um2 of SRAMs at 54% utilization. The width is
+# held by the SRAM pairs and the 5.4 um strap pitch, so the height takes the growth,
+# in steps of 2.7 um.
 set die_width 138.5
-set die_height 175.5
+set die_height 178.2
 set core_margin 0.54
 set utilization_target 54
 set cell_growth 1.10
@@ -111,18 +111,23 @@ set block_chains 0
 
 # Clock tree
 # LVT buffers on M5 trunks. The slice states one insertion delay from its clock pin,
-# which the top balances to: the mean at its registers at SS, as this tree gives it. Its
-# skew is a share of the 100 ps that both levels share.
+# which the top balances to: the mean at its registers at SS, as measured in its four
+# places on the routed top (194.6 to 196.9 ps in runs/007). Its skew is a share of the
+# 100 ps that both levels share.
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_max_skew 30
 set clock_max_slew 60
-set clock_insertion_stated 210
+set clock_insertion_stated 196
 # The hold margin leaves sign-off about 7 ps on the port inputs, where its timer read
 # 7.5 ps less than the flow's, and flat timing reads a block's hold a few ps worse.
 set hold_margin 15
+# The closing stage repairs with less: its misses at 15 ps were 37 scan hops inside the
+# slice at 11 to 15 ps at FF, for which it put in 972 buffers, and the ports have their
+# margin from the earlier stages.
+set eco_hold_margin 8
 
 # Routing
 # Global routing leaves a quarter of each layer to the detailed router's pin access and
