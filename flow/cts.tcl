@@ -115,6 +115,104 @@ if {[info exists clock_tree_even_out] && $clock_tree_even_out} {
   even_clock_tree $clock_max_skew
 }
 
+# Bring the level's early leaves up to the bulk of its sinks, where the level asks
+# for it
+# The builder leaves the sinks near the root early: on the top the port registers by
+# the clock pin came about 98 ps before the latest sink. Each leaf buffer whose
+# registers arrive more than the tolerance before the chosen share of the leaves gets
+# clock buffers in front of its input, at its place, up to a bound for each leaf. Late
+# leaves are left as they are.
+proc leaf_arrivals {block} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "cts: no slew at [get_full_name $pin]"
+    }
+    dict lappend leaves $inst [list $late $slew]
+  }
+  set arrivals {}
+  dict for {inst sinks} $leaves {
+    set total 0.0
+    set worst_slew 0.0
+    foreach sink $sinks {
+      lassign $sink late slew
+      set total [expr {$total + $late}]
+      set worst_slew [expr {max($worst_slew, $slew)}]
+    }
+    lappend arrivals [list $inst [expr {$total / [llength $sinks]}] [llength $sinks] $worst_slew]
+  }
+  return $arrivals
+}
+proc clock_buffer_before {block inst master_name name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $input connect $new_net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+if {[info exists clock_leaf_share]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set leaf_index 0
+  for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
+    set arrivals [lsort -real -index 1 [leaf_arrivals $block]]
+    set target [lindex $arrivals [expr {int($clock_leaf_share * ([llength $arrivals] - 1))}] 1]
+    set raised 0
+    foreach entry $arrivals {
+      lassign $entry inst arrival count
+      set short [expr {$target - $arrival - $clock_leaf_tolerance}]
+      if {$short <= 0} break
+      set buffers [expr {min($clock_leaf_buffers_max, max(1, round(($target - $arrival) / $clock_leaf_step)))}]
+      set front $inst
+      for {set added 0} {$added < $buffers} {incr added} {
+        set front [clock_buffer_before $block $front $clock_leaf_buffer "clock_leaf_buffer_$leaf_index"]
+        incr leaf_index
+      }
+      incr raised
+    }
+    puts [format "cts: round %d, %d leaves, target %.1f ps (share %.2f), %d leaves raised, %d buffers in all" \
+      $round [llength $arrivals] $target $clock_leaf_share $raised $leaf_index]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set arrivals [lsort -real -index 1 [leaf_arrivals $block]]
+  puts [format "cts: leaves now from %.1f to %.1f ps" [lindex $arrivals 0 1] [lindex $arrivals end 1]]
+
+  # Give a stronger cell to each leaf whose sinks' slew exceeds the aim
+  # The tree aims at the slew limit itself, and the routed wires then took 14 sinks past it.
+  set stronger 0
+  foreach entry $arrivals {
+    lassign $entry inst arrival count slew
+    if {$slew <= $clock_leaf_slew_aim} continue
+    set master [[$inst getMaster] getName]
+    set at [lsearch -exact $clock_buffers $master]
+    if {$at < 0 || $at == [llength $clock_buffers] - 1} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers $at+1]]
+    incr stronger
+  }
+  puts "cts: $stronger leaves given a stronger cell for slew above $clock_leaf_slew_aim ps"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Balance each hardened block's clock pin to the level's own registers, where the level
 # asks for it
 # The builder balances a block by the latest internal arrival of its timing view, but
@@ -185,6 +283,72 @@ if {[info exists block_clock_balance] && $block_clock_balance} {
     }
   }
   puts "cts: $balance_index clock buffers in front of the blocks' clock pins"
+}
+
+# Delay on the common trunk, where the level asks for it
+# The level's sinks sit at the cluster's balance point, not under it: clock buffers
+# between the clock pin and the root bring the mean arrival of every register, the
+# blocks' counted at their pin plus their stated insertion, to the target at SS. Being
+# common to every internal path, the trunk's delay and its variation cancel there.
+if {[info exists clock_trunk_target]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  proc sink_mean {block_masters} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      set late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $late]} continue
+      if {[get_property $cell ref_name] in $block_masters} {
+        set late [expr {$late + $::block_insertion_stated * $::block_clock_derate}]
+      }
+      set total [expr {$total + $late}]
+      incr count
+    }
+    return [expr {$total / $count}]
+  }
+  set block_masters [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]} }]
+  set port_bterm [$block findBTerm [lindex $clock_pin 0]]
+  set pin_box [$port_bterm getBBox]
+  set row [expr {round($row_height * $dbu)}]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {[$pin_box yMax] + 2 * $row - [$pin_box yMax] % $row}]
+  set mean [sink_mean $block_masters]
+  puts [format "cts: mean register arrival %.1f ps before the trunk, target %.1f ps" $mean $clock_trunk_target]
+  set trunk_index 0
+  set step $clock_trunk_step
+  while {$clock_trunk_target - $mean > $step / 2.0} {
+    set buffers [expr {max(1, round(($clock_trunk_target - $mean) / $step))}]
+    if {$trunk_index} {
+      set buffers [expr {max(1, int(($clock_trunk_target - $mean) / $step))}]
+    }
+    set before $mean
+    for {set added 0} {$added < $buffers} {incr added} {
+      # A buffer right after the pin, ahead of the ones already in
+      set port_net [$port_bterm getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] "clock_trunk_buffer_$trunk_index"]
+      set new_net [odb::dbNet_create $block "clock_trunk_$trunk_index"]
+      $new_net setSigType CLOCK
+      foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $new_net
+      $buffer setLocation $pin_x $pin_y
+      $buffer setPlacementStatus PLACED
+      incr trunk_index
+    }
+    estimate_parasitics -placement
+    set mean [sink_mean $block_masters]
+    set step [expr {($mean - $before) / $buffers}]
+    puts [format "cts: %d trunk buffers, mean register arrival %.1f ps, %.1f ps a buffer" $trunk_index $mean $step]
+    if {$trunk_index > $clock_trunk_buffers_max || $step <= 0} {
+      error "cts: the trunk does not reach [format %.1f $clock_trunk_target] ps"
+    }
+  }
+  detailed_placement
 }
 
 # Scan chains in clock leaf order

@@ -131,26 +131,8 @@ foreach master [dict keys $macro_slots] {
 }
 
 # Placement regions for the units that the floorplan puts in one place
-# A region holds every instance whose name, read without escapes, fits its pattern;
-# other cells may still use its room.
 foreach region $place_regions {
-  lassign $region name pattern x0 y0 x1 y1
-  set db_region [odb::dbRegion_create $block $name]
-  $db_region setRegionType INCLUSIVE
-  odb::dbBox_create $db_region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $db_region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {!$members} {
-    error "floorplan: region $name holds no instance of $pattern"
-  }
-  puts [format "region %-8s %5d instances in %.1f %.1f %.1f %.1f" $name $members $x0 $y0 $x1 $y1]
+  placement_group $block $region
 }
 
 # Taps, with rows cut back around the macros
@@ -176,6 +158,42 @@ foreach group $pin_groups {
 lassign $clock_pin clock_name clock_edge clock_x clock_layer
 set clock_y [expr {$clock_edge eq "bottom" ? 0 : $die_height}]
 place_pin -pin_name $clock_name -layer $clock_layer -location [list $clock_x $clock_y] -force_to_die_boundary
+
+# Ports that pass straight to a block's pin, in that pin's column
+# Each such port stands on its edge exactly above or beside the block pin that its net
+# reaches, so that the port, its buffer and the pin line up and the wire runs straight.
+if {[info exists column_pins]} {
+  foreach column $column_pins {
+    lassign $column pattern edge layer
+    set placed 0
+    foreach port [get_ports $pattern] {
+      set bterm [$block findBTerm [get_full_name $port]]
+      set target ""
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set target $iterm
+        }
+      }
+      if {$target eq ""} {
+        error "floorplan: port [$bterm getName] meets no block pin"
+      }
+      set box [$target getBBox]
+      if {$edge in {top bottom}} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {$edge eq "top" ? $die_height : 0}]
+      } else {
+        set x [expr {$edge eq "right" ? $die_width : 0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+      place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -force_to_die_boundary
+      incr placed
+    }
+    if {!$placed} {
+      error "floorplan: column pins $pattern match no port"
+    }
+    puts [format "pins: %4d of %s in their block pins' columns on %s" $placed $pattern $edge]
+  }
+}
 
 # Other pins, off the macros that reach an edge
 set excludes {}

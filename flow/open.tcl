@@ -72,3 +72,30 @@ proc write_stage {name} {
   write_db $build_dir/$name.odb
   puts "wrote $build_dir/$name.odb"
 }
+
+# Placement region holding every instance whose name, read without escapes, fits one of
+# its patterns; as a region, it keeps other cells out when legalizing
+proc placement_group {block region} {
+  lassign $region name patterns x0 y0 x1 y1
+  set dbu [$block getDbUnitsPerMicron]
+  set db_region [odb::dbRegion_create $block $name]
+  $db_region setRegionType INCLUSIVE
+  odb::dbBox_create $db_region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $db_region $name]
+  set members 0
+  foreach pattern $patterns {
+    set matched 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        $group addInst $inst
+        incr matched
+      }
+    }
+    if {!$matched} {
+      error "$name holds no instance of $pattern"
+    }
+    incr members $matched
+  }
+  puts [format "region %-10s %5d instances in %.1f %.1f %.1f %.1f" $name $members $x0 $y0 $x1 $y1]
+}

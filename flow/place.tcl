@@ -7,6 +7,15 @@ tool_settings
 read_timing_setup
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Guides for global placement, with the scan flops in
+set block [ord::get_db_block]
+if {![info exists place_guides]} {
+  set place_guides {}
+}
+foreach guide $place_guides {
+  placement_group $block $guide
+}
+
 # First placement, for the chains
 global_placement -density $place_density
 
@@ -56,6 +65,111 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $buffered ports that meet logic buffered"
 
+# Buffer each port that stands in a block pin's column, in that column
+# The buffers go in the rows of the band nearest the port that have room, and are fixed
+# there before placement, so that port, buffer and block pin stay in one line.
+if {[info exists column_pins]} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $column_buffer_band band_low band_high
+  set band_rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {$row_y >= round($band_low * $dbu) && $row_y <= round($band_high * $dbu)} {
+      lappend band_rows [list $row_y $row_x [[$row getSite] getWidth] [$row getOrient]]
+    }
+  }
+  if {![llength $band_rows]} {
+    error "place: no row in the column buffers' band $column_buffer_band"
+  }
+  set band_rows [lsort -integer -decreasing -index 0 $band_rows]
+  set row_height_dbu [expr {round($row_height * $dbu)}]
+
+  # Take the room that placed cells already hold in those rows
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    foreach band_row $band_rows {
+      set row_y [lindex $band_row 0]
+      if {[$box yMin] < $row_y + $row_height_dbu && [$box yMax] > $row_y} {
+        dict lappend taken $row_y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  proc room_free {taken row_y x0 x1} {
+    if {![dict exists $taken $row_y]} {
+      return 1
+    }
+    foreach span [dict get $taken $row_y] {
+      if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  set width [$buffer_master getWidth]
+  set column_buffered 0
+  foreach column $column_pins {
+    set pattern [lindex $column 0]
+    set ports [lsort -real -index 1 [lmap port [get_ports $pattern] {
+      set bterm [$block findBTerm [get_full_name $port]]
+      set box [$bterm getBBox]
+      list $bterm [expr {([$box xMin] + [$box xMax]) / 2}]
+    }]]
+    foreach entry $ports {
+      lassign $entry bterm port_x
+      set net [$bterm getNet]
+      set meets_block 0
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set meets_block 1
+        }
+      }
+      if {!$meets_block} continue
+      set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$buffered"]
+      set inner [odb::dbNet_create $block "port_net_$buffered"]
+      if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+          $iterm disconnect
+          $iterm connect $inner
+        }
+      } else {
+        $bterm disconnect
+        $bterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+
+      # Nearest free place in the column, rows from the port inwards, then sideways
+      set spot ""
+      foreach shift {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16} {
+        foreach band_row $band_rows {
+          lassign $band_row row_y row_x site_width row_orient
+          set x [expr {$row_x + round(($port_x - $width / 2 - $row_x) / double($site_width) + $shift) * $site_width}]
+          if {[room_free $taken $row_y $x [expr {$x + $width}]]} {
+            set spot [list $x $row_y $row_orient]
+            break
+          }
+        }
+        if {$spot ne ""} break
+      }
+      if {$spot eq ""} {
+        error "place: no room for the buffer of port [$bterm getName] in its column"
+      }
+      lassign $spot x y orient
+      dict lappend taken $y [list $x [expr {$x + $width}]]
+      $buffer setOrient $orient
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus FIRM
+      $buffer setDoNotTouch 1
+      incr buffered
+      incr column_buffered
+    }
+  }
+  puts "place: $column_buffered ports buffered in their columns"
+}
+
 # Room beside the cells of crowded units
 foreach padding $place_padding {
   lassign $padding pattern sites
@@ -72,6 +186,17 @@ foreach padding $place_padding {
 
 # Timing-driven placement with the chains in
 global_placement -timing_driven -density $place_density {*}$place_options
+
+# Release the guides, so that legalizing moves every cell only a little
+foreach guide $place_guides {
+  set name [lindex $guide 0]
+  set group [$block findGroup $name]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy [$block findRegion $name]
+}
 
 # Repair slew, load and fanout, then setup
 estimate_parasitics -placement

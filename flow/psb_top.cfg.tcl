@@ -10,20 +10,18 @@ set block_views [list [dict create lef $slice_views/psb_slice.lef \
 
 # Floorplan
 # Four slices in a row along the north edge under a 13.5 um strip, 10 um channels and
-# edge strips, and the south strip below them: 604 x 253.8 um for the slice's 138.5 x
-# 175.5 um.
-# The strips are taller than the first 8 and 54 um because global routing overflowed
-# both: the pop buffers' wires crowd the north strip where the descriptor paths leave
-# the channels, and the slices' push and response buses crowd the middle of the south
-# strip, where only M2 to M6 run east and west.
-# The south strip's height puts each slice's origin on the 5.4 um pitch of the M6 and
-# M8 straps. The top has no utilization target of its own.
+# edge strips, and the south strip below them: 604 x 251.1 um for the slice's 138.5 x
+# 178.2 um, within the 153,000 um2 outline.
+# The north strip holds the consumer ports' buffers and the pop buffers. The south strip
+# is 59.4 um, a multiple of the 5.4 um strap pitch, so that each slice's origin stays on
+# the pitch of the M6 and M8 straps; the first full pass overflowed global routing in its
+# middle at 54 um, when the per-consumer logic was pulled there too.
 set slice_width 138.5
-set slice_height 175.5
+set slice_height 178.2
 set north_strip 13.5
 set edge_strip 10.0
 set channel 10.0
-set south_strip 64.8
+set south_strip 59.4
 set die_width [expr {2 * $edge_strip + 4 * $slice_width + 3 * $channel}]
 set die_height [expr {$north_strip + $slice_height + $south_strip}]
 set core_margin 0.54
@@ -51,14 +49,38 @@ dict set macro_slots fakeregfile_128x64 [lmap n {0 1 2 3} {
 
 # Regions
 # Each pop buffer stands in the north strip above its slice, under its consumer's pins.
-# A region is a name, an instance pattern and a box in um.
-set place_regions [lmap n {0 1 2 3} {
+# A region is a name, a list of instance patterns and a box in um.
+set place_regions {}
+foreach n {0 1 2 3} {
   set x0 [expr {$edge_strip + $n * $slice_pitch}]
-  list pop$n "gen_consumer\\\[$n\\\].u_pop?*" $x0 [expr {$die_height - $north_strip}] [expr {$x0 + $slice_width}] $die_height
-}]
+  lappend place_regions [list pop$n [list "gen_consumer\\\[$n\\\].u_pop?*"] \
+    $x0 [expr {$die_height - $north_strip}] [expr {$x0 + $slice_width}] $die_height]
+}
+
+# Guides
+# What serves one consumer stands in the south strip under that consumer's slice: the
+# gather's entries for the slice and its descriptor ring, so that only the shared mesh
+# buses cross the middle of the strip. The credit counters stay by the ingress, which
+# reads and counts in every bank in the cycle a push arrives: spread under the slices,
+# those paths missed by 601 ps at placement.
+# A guide holds its registers in its box through global placement alone (flow/place.tcl):
+# as a region it would also hold every other cell out of the box when legalizing, and
+# the strip's shared logic moved up to 220 um.
+set place_guides {}
+foreach n {0 1 2 3} {
+  set x0 [expr {$edge_strip + $n * $slice_pitch}]
+  lappend place_guides [list consumer$n [list "u_gather.gen_slice\\\[$n\\\].*" \
+    "gen_consumer\\\[$n\\\].u_ring.*"] \
+    $x0 $core_margin [expr {$x0 + $slice_width}] [expr {$south_strip - 1.0}]]
+}
 
 # Pins
-# Consumer ports stand above their slice, mesh and snoop ports in the middle of the south
+# Each consumer's load ports stand exactly above the slice pins they feed, with their
+# buffers in the same columns in the north strip, and its pop ports beside them.
+set column_pins {{cons*_ld_* top M5}}
+set column_buffer_band [list [expr {$die_height - $north_strip + 1.0}] [expr {$die_height - $core_margin - 2.0}]]
+
+# Mesh and snoop ports stand in the middle of the south
 # edge around the clock, with the reset and test pins beside it, each slice's scan bits
 # under the outer end of that slice, and the ring pair west and east.
 set pin_layers {horizontal M4 vertical M5}
@@ -68,7 +90,7 @@ set clock_pin [list core_clk bottom $centre_x M5]
 set pin_groups {}
 foreach n {0 1 2 3} {
   set x0 [expr {$edge_strip + $n * $slice_pitch}]
-  lappend pin_groups [list [list cons${n}_*] any top $x0 [expr {$x0 + $slice_width}]]
+  lappend pin_groups [list [list cons${n}_pop_*] any top $x0 [expr {$x0 + $slice_width}]]
   set bits [lmap k {0 1 2 3 4 5 6 7} { expr {8 * $n + $k} }]
   set scan_x [expr {$n < 2 ? $x0 + 2.0 : $x0 + $slice_width - 12.0}]
   lappend pin_groups [list [concat [lmap bit $bits { list "scan_in\[$bit\]" }] [lmap bit $bits { list "scan_out\[$bit\]" }]] \
@@ -90,21 +112,25 @@ set tap_distance 25
 # Power grid
 # M1 rails with M2 over them and M5 and M6 straps serve the strips and channels. M8
 # straps lie over the M6 straps, the top's and the slices' supply pins alike, which
-# share one pitch and offset; M7 between them carries only the vias. M9 crosses M8
-# over the whole die. The descriptor SRAMs get M5 straps over their M4 supply pins.
-# Stacked vias keep the 0.114 um cut pitch that the kit's spacing rules need.
+# share one pitch and offset. Both run east to west, so vertical M7 straps join them at
+# their crossings; a stacked M6 to M8 connection drew a continuous M7 strip along each
+# strap and V6 bar cuts 34 nm apart, against the deck's 640 nm width and 45 nm cut
+# spacing. M7 otherwise carries signals. M9 crosses M8 over the whole die. The
+# descriptor SRAMs get M5 straps over their M4 supply pins.
+# The cut pitches keep V6 cuts 46 nm apart and the stacked vias above on 0.114 um.
 set grid_pin_layers {M9}
 set rail_layers {M1 M2}
 set rail_width 0.018
 set core_straps {
   {M5 0.12 0.072 5.4 0.3}
   {M6 0.288 2.412 5.4 1.0}
+  {M7 0.544 0.5 10.8 3.0}
   {M8 1.6 1.1 5.4 0.344}
   {M9 1.6 1.0 10.8 2.0}
 }
-set core_links {{M1 M2} {M2 M5} {M5 M6} {M6 M8 0.114} {M8 M9 0.114}}
+set core_links {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8 0.114} {M8 M9 0.114}}
 set macro_grids {
-  {name slices cells {psb_slice} halo 0.0 straps {} links {{M6 M8 0.114}}}
+  {name slices cells {psb_slice} halo 0.0 straps {} links {{M6 M7 0.078}}}
   {name rings cells {fakeregfile.*} halo 2.0 straps {{M5 0.12 0.072 2.16 0.6}} links {{M4 M5} {M5 M6}}}
 }
 
@@ -177,6 +203,31 @@ if {![regexp -line {^set clock_insertion_stated (\S+)} [read $block_settings] ->
 }
 close $block_settings
 set clock_max_slew 60
+
+# Early leaves raised to the bulk, and leaves with a high slew given a stronger cell
+# (flow/cts.tcl)
+# The tree as built spread the top's own leaves over 62 ps at placement, the port
+# registers by the clock pin the earliest. Leaves more than 8 ps before the median get a
+# buffer for each 12 ps they lack, three at most. Aimed at the 80th percentile in two
+# rounds, the raised leaves lifted the aim by 25 ps and took 1,259 buffers. The slew aim,
+# at SS, keeps the leaves about 20 ps under the 60 ps limit at TT for the routed wires.
+set clock_leaf_share 0.5
+set clock_leaf_tolerance 8.0
+set clock_leaf_step 12.0
+set clock_leaf_buffers_max 3
+set clock_leaf_rounds 1
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set clock_leaf_slew_aim 52.0
+
+# Delay on the common trunk to the cluster's balance point (flow/cts.tcl)
+# The cluster balances its cores and mesh router to 600 ps at SS, and the block's sinks
+# sit between 500 and 600 ps. The routed tree reads about 40 ps less than the estimate at
+# placement (392 against 434 ps for the top's own sinks in runs/007), so the trunk aims
+# the estimated mean at 600 ps for a routed mean of about 560 ps.
+set clock_trunk_target 600.0
+set clock_trunk_step 15.0
+set clock_trunk_buffer BUFx6f_ASAP7_75t_L
+set clock_trunk_buffers_max 24
 set hold_margin 10
 
 # Routing

@@ -229,6 +229,16 @@ if {$design eq "psb_slice"} {
   set east [um [expr {[$die xMax] - [[[lindex $slices end] getBBox] xMax]}]]
   result macros:edges [expr {abs($west - 10.0) <= 1.0 && abs($east - 10.0) <= 1.0}] \
     [format "edge strips %.2f um west and %.2f um east, planned 10" $west $east]
+  # The plan's south strip is 53 to 59 um, and the die about 2.5:1 within 153,000 um2
+  set bottoms [lsort -unique [lmap inst $slices { [$inst getBBox] yMin }]]
+  set south [um [expr {[lindex $bottoms 0] - [$die yMin]}]]
+  result macros:south [expr {[llength $bottoms] == 1 && $south >= 53.0 && $south <= 60.0}] \
+    [format "south strip %.2f um, planned 53 to 59" $south]
+  set width [um [expr {[$die xMax] - [$die xMin]}]]
+  set height [um [expr {[$die yMax] - [$die yMin]}]]
+  set ratio [expr {$width / $height}]
+  result die:outline [expr {$width * $height <= 153000.0 && $ratio >= 2.35 && $ratio <= 2.65}] \
+    [format "die %.1f x %.1f um, %.0f um2 and %.2f:1, planned at most 153,000 um2 at about 2.5:1" $width $height [expr {$width * $height}] $ratio]
 
   # Descriptor SRAMs: one under each slice
   set rings [macros_of fakeregfile_128x64]
