@@ -1369,9 +1369,10 @@ module psb_tb;
     bit [33:0] lines[$];
     int phases;
     $display("[%0.1f ns] random: mixed traffic with back-pressure, seed %0d", now_ns(), seed);
+    // Keep the node within the register's 6 bits, and away from its reset value 0.
     model.dir_node = -1;
-    reg_write(REG_DIR_NODE, 16'(8 + seed));
-    model.dir_node = 8 + seed;
+    reg_write(REG_DIR_NODE, 16'(8 + seed % 56));
+    model.dir_node = 8 + seed % 56;
     junk_inputs = 1;
     mesh_gap_pct = 15;
     ring_gap_pct = 30;

@@ -9,11 +9,17 @@ TB_BUILD = $(BUILD)/tb
 TB_RUNS = test=workload test=evict test=resets test=collide_a test=collide_b test=regs \
           test=random,seed=1 test=random,seed=2 test=random,seed=3
 
-# The run's verdict is its last BENCH line.
-TB_VERDICT = grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | grep -q 'BENCH PASS'
+# A run passes when the simulator exits 0, no line says BENCH FAIL and the last BENCH line
+# says BENCH PASS. The arbiter's wait check in tb/ reports by $error, which only the exit
+# status shows.
+TB_VERDICT = test $$status -eq 0 && ! grep -q '^BENCH FAIL' $$log && \
+             grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | grep -q 'BENCH PASS'
+
+# Seeds of the wide random run, outside CI
+TB_SEEDS_FILE = tests/cases/random_seeds.txt
 
 VERILATOR = verilator
-VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8
+VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
 
 # Every run in the simulator, four-state
 sim:
@@ -24,6 +30,7 @@ sim:
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  start=$$(date +%s%N); \
 	  $(SIM_RUN) $(SIM_FILES) $(TB_FILES) $(SIM_TOP) $(TB_TOP) $(SIM_SEED) 1 $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
 	  seconds=$$(awk "BEGIN { printf \"%.2f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
 	  if $(TB_VERDICT); then echo "sim $$run: pass, $$seconds s"; \
 	  else echo "sim $$run: FAIL, $$seconds s (log $$log)"; failed=$$((failed + 1)); fi; \
@@ -43,6 +50,7 @@ sim-verilator:
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  start=$$(date +%s%N); \
 	  $(TB_BUILD)/verilator/obj/$(TB_TOP) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
 	  elapsed=$$(( $$(date +%s%N) - start )); \
 	  total=$$(( total + elapsed )); \
 	  seconds=$$(awk "BEGIN { printf \"%.2f\", $$elapsed / 1e9 }"); \
@@ -52,4 +60,19 @@ sim-verilator:
 	echo "verilator: $$failed runs failed, $$(awk "BEGIN { printf \"%.1f\", $$total / 1e9 }") s of runs"; \
 	test $$failed -eq 0
 
-.PHONY: sim sim-verilator
+# The random run at every seed of the list, in the simulator
+sim-seeds:
+	@mkdir -p $(TB_BUILD)/seeds
+	@failed=""; total=0; \
+	for seed in $$(grep -v '^#' $(TB_SEEDS_FILE)); do \
+	  log=$(TB_BUILD)/seeds/random_$$seed.log; \
+	  $(SIM_RUN) $(SIM_FILES) $(TB_FILES) $(SIM_TOP) $(TB_TOP) $(SIM_SEED) 1 +test=random +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  total=$$((total + 1)); \
+	  if $(TB_VERDICT); then echo "seed $$seed: pass"; \
+	  else echo "seed $$seed: FAIL (log $$log)"; failed="$$failed $$seed"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sim-seeds: failed seeds:$$failed of $$total"; exit 1; fi; \
+	echo "sim-seeds: all $$total seeds passed"
+
+.PHONY: sim sim-verilator sim-seeds
