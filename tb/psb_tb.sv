@@ -54,6 +54,7 @@ module psb_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_HOLD = 2;
   localparam int READY_STALL_AFTER_FIRST = 3;
+  localparam int READY_TOGGLE = 4;
 
   localparam int REGION_FILL = 0;
   localparam int REGION_NEW = 1;
@@ -232,6 +233,9 @@ module psb_tb;
   bit            out_was_stalled = 0;
   logic [63:0]   out_last_side;
   logic [255:0]  out_last_flit;
+  longint        out_flits = 0;
+  longint        out_first_cycle = -1;
+  int            out_split_messages = 0;
 
   bit            arm_snoop = 0;
   int            arm_snoop_uid;
@@ -507,6 +511,7 @@ module psb_tb;
     case (policy)
       READY_ALWAYS, READY_STALL_AFTER_FIRST: return 1;
       READY_RANDOM: return rng.chance(percent);
+      READY_TOGGLE: return cycle % 2 == 0;
       default: return 0;
     endcase
   endfunction
@@ -644,6 +649,9 @@ module psb_tb;
     if (mesh_out_valid === 1'b1 && mesh_out_ready) begin
       model.mesh_out(mesh_out_side, mesh_out_flit);
       if (window_on) window_out_flits++;
+      out_flits++;
+      if (mesh_out_side[3] && out_first_cycle >= 0 && cycle > out_first_cycle + 1) out_split_messages++;
+      out_first_cycle = mesh_out_side[3] ? -1 : cycle;
       if (out_policy == READY_STALL_AFTER_FIRST && mesh_out_side[2:0] == 3'd1 && !mesh_out_side[3] &&
           mesh_out_side[45:12] == out_stall_line) begin
         out_policy = READY_HOLD;
@@ -2193,6 +2201,53 @@ module psb_tb;
     case_lines.push_back(line);
   endtask
 
+  // Mixed traffic sends every kind of mesh out message while mesh_out_ready first
+  // toggles every cycle and then stays low for long stalls, each ended by a release
+  // of one or three cycles. The model checks every message, and the monitor checks
+  // that a stalled flit holds and that the two flits of a message stay together.
+  task automatic case_mesh_out_backpressure();
+    longint flits;
+    int split;
+    bit [33:0] lines[$];
+    $display("[%0.1f ns] case: mesh_out_ready toggling every cycle, then long stalls", now_ns());
+    mesh_gap_pct = 5;
+    mesh_generator = GEN_RANDOM;
+    snoop_pct = 6;
+    load_pct = 20;
+    for (int c = 0; c < 4; c++) begin
+      load_generator[c] = LOAD_RANDOM;
+      pop_policy[c] = READY_ALWAYS;
+    end
+
+    // ready toggling
+    flits = out_flits;
+    split = out_split_messages;
+    out_policy = READY_TOGGLE;
+    wait_cycles(1500);
+    $display("mesh out toggling: %0d flits in 1500 cycles, %0d two-flit messages split by a low cycle",
+             out_flits - flits, out_split_messages - split);
+    check(out_flits - flits > 300, $sformatf("mesh out toggling: only %0d flits left", out_flits - flits));
+    check(out_split_messages - split > 50, "mesh out toggling: too few two-flit messages were split");
+
+    // long stalls
+    flits = out_flits;
+    split = out_split_messages;
+    for (int stall = 0; stall < 12; stall++) begin
+      out_policy = READY_HOLD;
+      wait_cycles(100 + 20 * stall);
+      out_policy = READY_ALWAYS;
+      wait_cycles((stall % 3 == 2) ? 3 : 1);
+    end
+    $display("mesh out stalls: %0d flits in twelve releases, %0d two-flit messages split by a stall",
+             out_flits - flits, out_split_messages - split);
+    check(out_split_messages - split > 0, "mesh out stalls: no two-flit message was split by a stall");
+
+    quiesce(10000, "mesh out backpressure");
+    mesh_gap_pct = 0;
+    for (int c = 0; c < 4; c++) for (int i = 0; i < pool[c].size(); i++) lines.push_back(pool[c][i]);
+    sweep(lines, "mesh out backpressure");
+  endtask
+
   task automatic run_collide_b();
     fill_all();
     case_write_after_hit();
@@ -2203,6 +2258,7 @@ module psb_tb;
     case_writeback_bursts();
     for (int c = 0; c < 4; c++) case_channel_full(c);
     for (int c = 0; c < 4; c++) for (int parity = 0; parity < 2; parity++) case_flag_chain(c, parity);
+    case_mesh_out_backpressure();
     quiesce(6000, "collide_b");
     sweep(case_lines, "collide_b");
     check_registers();
