@@ -1442,7 +1442,11 @@ module psb_tb;
   endtask
 
   // Present one access on every core port, to be taken in the first cycle after reset.
+  // Mesh out and the pop ports are ready from then on, so that their first transfers
+  // also happen at the first edge they can.
   task automatic queue_first_accesses(output int uid, output bit [33:0] line);
+    out_policy = READY_ALWAYS;
+    for (int c = 0; c < 4; c++) pop_policy[c] = READY_ALWAYS;
     line = line_of(1, REGION_CASE, 20, 500 + case_index[1]);
     case_index[1]++;
     push(1, line, uid);
@@ -1472,10 +1476,14 @@ module psb_tb;
     start_traffic();
     wait_cycles(600);
 
-    // core reset one ring edge after the last of four register reads is taken
-    for (int i = 0; i < 4; i++) read_id = ring_send(0, 0, REG_CREDIT_LIMIT + 16'(64 * 1 + 3 + i), 16'h0, 1, 1, 16'h2);
+    // Reset the core one ring edge after the last of four register requests is taken.
+    // Two are writes, which must not take effect after the reset. They raise limits
+    // that the producers keep below, so neither outcome before the reset moves a push.
+    write_id = ring_send(1, 0, REG_CREDIT_LIMIT + 16'(64 * 0 + 9), 16'h3, 1, 0, 16'h0);
+    write_id = ring_send(1, 0, REG_CREDIT_LIMIT + 16'(64 * 0 + 10), 16'h3, 1, 0, 16'h0);
+    for (int i = 0; i < 2; i++) read_id = ring_send(0, 0, REG_CREDIT_LIMIT + 16'(64 * 1 + 3 + i), 16'h0, 1, 1, 16'h2);
     while (ring_queue.size() > 0 && ring_queue[0].id <= read_id) @(negedge ring_clk);
-    $display("[%0.1f ns] resets: core reset with four register reads in flight", now_ns());
+    $display("[%0.1f ns] resets: core reset with two register writes and two reads in flight", now_ns());
     core_rst_n = 1'b0;
     wait_core_reset_taken();
     queue_first_accesses(uid, line);
@@ -1500,6 +1508,7 @@ module psb_tb;
     load(1, line, HIT);
     wait_cycles(20);
     check_reset_values();
+    reg_expect(REG_CREDIT_LIMIT + 16'(64 * 0 + 10), 16'h2);
     set_registers_away();
     start_traffic();
     wait_cycles(500);
