@@ -1800,6 +1800,37 @@ module psb_tb;
     case_lines.push_back(victim);
   endtask
 
+  // A push to a line whose writeback has not begun cancels it, and its write does
+  // not wait for the cancelled entry, whose turn here comes only behind writebacks
+  // that mesh out holds back. With one victim entry still free, every push of the
+  // consumer is posted while mesh out stays held, so RING_COUNT must count them all.
+  task automatic case_cancel_while_held();
+    bit [33:0] victim;
+    int victim_uid;
+    int uid;
+    int c;
+    logic [15:0] count;
+    c = 0;
+    victim = fill_line(c, 2, 2);
+    $display("[%0.1f ns] case: push cancels a writeback queued behind others, mesh out held", now_ns());
+    pop_policy[c] = READY_HOLD;
+    hold_mesh_out();
+    stuff(c, 4);
+    wait_mesh_in_sent(3000);
+    wait_cycles(100);
+    evict_line(c, victim, victim_uid);
+    push(c, victim, uid);
+    wait_mesh_in_sent(2000);
+    wait_cycles(300);
+    reg_read_into(REG_RING_COUNT + 16'(c), count);
+    check(int'(count) == model.ring_count(c),
+          $sformatf("cancelled writeback: %0d descriptors posted for %0d pushes while mesh out was held", count, model.ring_count(c)));
+    release_ports();
+    quiesce(4000, "cancelled writeback");
+    check(model.count_out(victim, WRITEBACK) == 0, "cancelled writeback: the stale writeback was not dropped");
+    case_lines.push_back(victim);
+  endtask
+
   // R2 and R3: a push followed at once by a snoop and a refill notice of its
   // line, first with some push entries busy, then with all of them busy and
   // snoops that match waiting pushes.
@@ -2107,6 +2138,7 @@ module psb_tb;
     case_victim(0);
     case_half_writeback();
     case_push_to_victim();
+    case_cancel_while_held();
     case_push_then_snoop(12, 6);
     case_push_then_snoop(40, 7);
     quiesce(6000, "collide_a");
