@@ -54,6 +54,7 @@ module psb_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_HOLD = 2;
   localparam int READY_STALL_AFTER_FIRST = 3;
+  localparam int READY_TOGGLE = 4;
 
   localparam int REGION_FILL = 0;
   localparam int REGION_NEW = 1;
@@ -232,6 +233,9 @@ module psb_tb;
   bit            out_was_stalled = 0;
   logic [63:0]   out_last_side;
   logic [255:0]  out_last_flit;
+  longint        out_flits = 0;
+  longint        out_first_cycle = -1;
+  int            out_split_messages = 0;
 
   bit            arm_snoop = 0;
   int            arm_snoop_uid;
@@ -507,6 +511,7 @@ module psb_tb;
     case (policy)
       READY_ALWAYS, READY_STALL_AFTER_FIRST: return 1;
       READY_RANDOM: return rng.chance(percent);
+      READY_TOGGLE: return cycle % 2 == 0;
       default: return 0;
     endcase
   endfunction
@@ -644,6 +649,9 @@ module psb_tb;
     if (mesh_out_valid === 1'b1 && mesh_out_ready) begin
       model.mesh_out(mesh_out_side, mesh_out_flit);
       if (window_on) window_out_flits++;
+      out_flits++;
+      if (mesh_out_side[3] && out_first_cycle >= 0 && cycle > out_first_cycle + 1) out_split_messages++;
+      out_first_cycle = mesh_out_side[3] ? -1 : cycle;
       if (out_policy == READY_STALL_AFTER_FIRST && mesh_out_side[2:0] == 3'd1 && !mesh_out_side[3] &&
           mesh_out_side[45:12] == out_stall_line) begin
         out_policy = READY_HOLD;
@@ -1369,9 +1377,10 @@ module psb_tb;
     bit [33:0] lines[$];
     int phases;
     $display("[%0.1f ns] random: mixed traffic with back-pressure, seed %0d", now_ns(), seed);
+    // Keep the node within the register's 6 bits, and away from its reset value 0.
     model.dir_node = -1;
-    reg_write(REG_DIR_NODE, 16'(8 + seed));
-    model.dir_node = 8 + seed;
+    reg_write(REG_DIR_NODE, 16'(8 + seed % 56));
+    model.dir_node = 8 + seed % 56;
     junk_inputs = 1;
     mesh_gap_pct = 15;
     ring_gap_pct = 30;
@@ -1433,7 +1442,11 @@ module psb_tb;
   endtask
 
   // Present one access on every core port, to be taken in the first cycle after reset.
+  // Mesh out and the pop ports are ready from then on, so that their first transfers
+  // also happen at the first edge they can.
   task automatic queue_first_accesses(output int uid, output bit [33:0] line);
+    out_policy = READY_ALWAYS;
+    for (int c = 0; c < 4; c++) pop_policy[c] = READY_ALWAYS;
     line = line_of(1, REGION_CASE, 20, 500 + case_index[1]);
     case_index[1]++;
     push(1, line, uid);
@@ -1463,10 +1476,14 @@ module psb_tb;
     start_traffic();
     wait_cycles(600);
 
-    // core reset one ring edge after the last of four register reads is taken
-    for (int i = 0; i < 4; i++) read_id = ring_send(0, 0, REG_CREDIT_LIMIT + 16'(64 * 1 + 3 + i), 16'h0, 1, 1, 16'h2);
+    // Reset the core one ring edge after the last of four register requests is taken.
+    // Two are writes, which must not take effect after the reset. They raise limits
+    // that the producers keep below, so neither outcome before the reset moves a push.
+    write_id = ring_send(1, 0, REG_CREDIT_LIMIT + 16'(64 * 0 + 9), 16'h3, 1, 0, 16'h0);
+    write_id = ring_send(1, 0, REG_CREDIT_LIMIT + 16'(64 * 0 + 10), 16'h3, 1, 0, 16'h0);
+    for (int i = 0; i < 2; i++) read_id = ring_send(0, 0, REG_CREDIT_LIMIT + 16'(64 * 1 + 3 + i), 16'h0, 1, 1, 16'h2);
     while (ring_queue.size() > 0 && ring_queue[0].id <= read_id) @(negedge ring_clk);
-    $display("[%0.1f ns] resets: core reset with four register reads in flight", now_ns());
+    $display("[%0.1f ns] resets: core reset with two register writes and two reads in flight", now_ns());
     core_rst_n = 1'b0;
     wait_core_reset_taken();
     queue_first_accesses(uid, line);
@@ -1491,6 +1508,7 @@ module psb_tb;
     load(1, line, HIT);
     wait_cycles(20);
     check_reset_values();
+    reg_expect(REG_CREDIT_LIMIT + 16'(64 * 0 + 10), 16'h2);
     set_registers_away();
     start_traffic();
     wait_cycles(500);
@@ -1779,6 +1797,37 @@ module psb_tb;
     check(model.count_out(victim, SNOOP_DATA) == 1 && model.out_uid(victim, SNOOP_DATA) == uid,
           "push to a waiting victim: the snoop did not return the pushed data");
     check(model.count_out(victim, WRITEBACK) == 0, "push to a waiting victim: the stale writeback was not dropped");
+    case_lines.push_back(victim);
+  endtask
+
+  // A push to a line whose writeback has not begun cancels it, and its write does
+  // not wait for the cancelled entry, whose turn here comes only behind writebacks
+  // that mesh out holds back. With one victim entry still free, every push of the
+  // consumer is posted while mesh out stays held, so RING_COUNT must count them all.
+  task automatic case_cancel_while_held();
+    bit [33:0] victim;
+    int victim_uid;
+    int uid;
+    int c;
+    logic [15:0] count;
+    c = 0;
+    victim = fill_line(c, 2, 2);
+    $display("[%0.1f ns] case: push cancels a writeback queued behind others, mesh out held", now_ns());
+    pop_policy[c] = READY_HOLD;
+    hold_mesh_out();
+    stuff(c, 4);
+    wait_mesh_in_sent(3000);
+    wait_cycles(100);
+    evict_line(c, victim, victim_uid);
+    push(c, victim, uid);
+    wait_mesh_in_sent(2000);
+    wait_cycles(300);
+    reg_read_into(REG_RING_COUNT + 16'(c), count);
+    check(int'(count) == model.ring_count(c),
+          $sformatf("cancelled writeback: %0d descriptors posted for %0d pushes while mesh out was held", count, model.ring_count(c)));
+    release_ports();
+    quiesce(4000, "cancelled writeback");
+    check(model.count_out(victim, WRITEBACK) == 0, "cancelled writeback: the stale writeback was not dropped");
     case_lines.push_back(victim);
   endtask
 
@@ -2089,6 +2138,7 @@ module psb_tb;
     case_victim(0);
     case_half_writeback();
     case_push_to_victim();
+    case_cancel_while_held();
     case_push_then_snoop(12, 6);
     case_push_then_snoop(40, 7);
     quiesce(6000, "collide_a");
@@ -2192,6 +2242,53 @@ module psb_tb;
     case_lines.push_back(line);
   endtask
 
+  // Mixed traffic sends every kind of mesh out message while mesh_out_ready first
+  // toggles every cycle and then stays low for long stalls, each ended by a release
+  // of one or three cycles. The model checks every message, and the monitor checks
+  // that a stalled flit holds and that the two flits of a message stay together.
+  task automatic case_mesh_out_backpressure();
+    longint flits;
+    int split;
+    bit [33:0] lines[$];
+    $display("[%0.1f ns] case: mesh_out_ready toggling every cycle, then long stalls", now_ns());
+    mesh_gap_pct = 5;
+    mesh_generator = GEN_RANDOM;
+    snoop_pct = 6;
+    load_pct = 20;
+    for (int c = 0; c < 4; c++) begin
+      load_generator[c] = LOAD_RANDOM;
+      pop_policy[c] = READY_ALWAYS;
+    end
+
+    // ready toggling
+    flits = out_flits;
+    split = out_split_messages;
+    out_policy = READY_TOGGLE;
+    wait_cycles(1500);
+    $display("mesh out toggling: %0d flits in 1500 cycles, %0d two-flit messages split by a low cycle",
+             out_flits - flits, out_split_messages - split);
+    check(out_flits - flits > 300, $sformatf("mesh out toggling: only %0d flits left", out_flits - flits));
+    check(out_split_messages - split > 50, "mesh out toggling: too few two-flit messages were split");
+
+    // long stalls
+    flits = out_flits;
+    split = out_split_messages;
+    for (int stall = 0; stall < 12; stall++) begin
+      out_policy = READY_HOLD;
+      wait_cycles(100 + 20 * stall);
+      out_policy = READY_ALWAYS;
+      wait_cycles((stall % 3 == 2) ? 3 : 1);
+    end
+    $display("mesh out stalls: %0d flits in twelve releases, %0d two-flit messages split by a stall",
+             out_flits - flits, out_split_messages - split);
+    check(out_split_messages - split > 0, "mesh out stalls: no two-flit message was split by a stall");
+
+    quiesce(10000, "mesh out backpressure");
+    mesh_gap_pct = 0;
+    for (int c = 0; c < 4; c++) for (int i = 0; i < pool[c].size(); i++) lines.push_back(pool[c][i]);
+    sweep(lines, "mesh out backpressure");
+  endtask
+
   task automatic run_collide_b();
     fill_all();
     case_write_after_hit();
@@ -2202,6 +2299,7 @@ module psb_tb;
     case_writeback_bursts();
     for (int c = 0; c < 4; c++) case_channel_full(c);
     for (int c = 0; c < 4; c++) for (int parity = 0; parity < 2; parity++) case_flag_chain(c, parity);
+    case_mesh_out_backpressure();
     quiesce(6000, "collide_b");
     sweep(case_lines, "collide_b");
     check_registers();
