@@ -173,13 +173,14 @@ check-floorplan-bad: $(SLICE_BUILD)/place.odb
 # parasitics and constraints, copied together with a list of their checksums
 # $(1) level
 define handoff_views
-handoff-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/abstract/$(1).lef
+handoff-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/abstract/$(1).lef scripts/handoff_manifest.py
 	@rm -rf $(BUILD)/handoff/$(1)
 	@mkdir -p $(BUILD)/handoff/$(1)
 	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef \
 	  $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) \
 	  constraints/$(1).sdc $(BUILD)/handoff/$(1)/
-	@cd $(BUILD)/handoff/$(1) && sha256sum * > SHA256SUMS
+	python3 scripts/handoff_manifest.py --level $(1) --output $(BUILD)/handoff/$(1)/MANIFEST.txt \
+	  $$(addprefix $(BUILD)/handoff/$(1)/,$(1).gds $(1).lef $$(foreach corner,SS TT FF,$(1)_$$(corner).lib) $(1).v $(1).spef $(1).sdc)
 	@echo "handoff-$(1): views in $(BUILD)/handoff/$(1)"
 endef
 $(eval $(call handoff_views,psb_slice))

@@ -67,7 +67,7 @@ puts "place: $buffered ports that meet logic buffered"
 
 # Buffer each port that stands in a block pin's column, in that column
 # The buffers go in the rows of the band nearest the port that have room, and are fixed
-# there before placement, so that port, buffer and block pin stay in one line.
+# there through global placement, so that port, buffer and block pin stay in one line.
 if {[info exists column_pins]} {
   set dbu [$block getDbUnitsPerMicron]
   lassign $column_buffer_band band_low band_high
@@ -196,6 +196,15 @@ foreach guide $place_guides {
   }
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy [$block findRegion $name]
+}
+
+# Let legalizing and the repairs move the column buffers a little
+# Fixed, a column buffer that the legalizer's pass over port buffers moved was left
+# off its row.
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Repair slew, load and fanout, then setup

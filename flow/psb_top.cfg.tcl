@@ -48,35 +48,37 @@ dict set macro_slots fakeregfile_128x64 [lmap n {0 1 2 3} {
 }]
 
 # Regions
-# Each pop buffer stands in the north strip above its slice, under its consumer's pins.
-# A region is a name, a list of instance patterns and a box in um.
+# None: the pop buffers find the north strip by their ports. Held in regions of the
+# north strip, the buffers' cells that meet the south strip were left at a region's
+# corner, and the paths through them missed by up to 664 ps at placement.
 set place_regions {}
-foreach n {0 1 2 3} {
-  set x0 [expr {$edge_strip + $n * $slice_pitch}]
-  lappend place_regions [list pop$n [list "gen_consumer\\\[$n\\\].u_pop?*"] \
-    $x0 [expr {$die_height - $north_strip}] [expr {$x0 + $slice_width}] $die_height]
-}
 
 # Guides
-# What serves one consumer stands in the south strip under that consumer's slice: the
-# gather's entries for the slice and its descriptor ring, so that only the shared mesh
-# buses cross the middle of the strip. The credit counters stay by the ingress, which
-# reads and counts in every bank in the cycle a push arrives: spread under the slices,
-# those paths missed by 601 ps at placement.
-# A guide holds its registers in its box through global placement alone (flow/place.tcl):
-# as a region it would also hold every other cell out of the box when legalizing, and
-# the strip's shared logic moved up to 220 um.
+# The gather's entries for each slice stand in the south strip under that slice, near
+# its response pins, so that only the shared mesh buses cross the middle of the strip.
+# The credit counters stay by the ingress, which reads and counts in every bank in the
+# cycle a push arrives: spread under the slices, those paths missed by 601 ps at
+# placement. Each descriptor ring stays free to stand between its SRAM and its pop
+# buffer in the north strip: held beside the SRAM, the pop count path missed by 641 ps.
+# A guide holds its registers in its box through global placement alone (flow/place.tcl).
+# Global placement keeps every other cell out of a box, so the boxes take the upper
+# band of the strip and leave the lower band, by the mesh pins, to the shared logic:
+# boxes the strip's full height pushed the credit counters out into the channels and the
+# north strip. A guide is a name, a list of instance patterns and a box in um.
 set place_guides {}
 foreach n {0 1 2 3} {
   set x0 [expr {$edge_strip + $n * $slice_pitch}]
-  lappend place_guides [list consumer$n [list "u_gather.gen_slice\\\[$n\\\].*" \
-    "gen_consumer\\\[$n\\\].u_ring.*"] \
-    $x0 $core_margin [expr {$x0 + $slice_width}] [expr {$south_strip - 1.0}]]
+  set under [expr {$n == 3 ? $ring_under_slice - 5.4 : $ring_under_slice}]
+  lappend place_guides [list entries$n [list "u_gather.gen_slice\\\[$n\\\].*"] \
+    [expr {$x0 + 2.0}] 36.0 [expr {$x0 + $under - 4.0}] [expr {$south_strip - 1.0}]]
 }
 
 # Pins
 # Each consumer's load ports stand exactly above the slice pins they feed, with their
-# buffers in the same columns in the north strip, and its pop ports beside them.
+# buffers in the same columns in the north strip. Its pop ports stand at the end of its
+# stretch by the channel or edge strip that its pop paths take north, over the slice's
+# outer data SRAM, where no load pin stands: left among the load ports, they came 140 um
+# from the channel, and a token path missed by 170 ps at placement.
 set column_pins {{cons*_ld_* top M5}}
 set column_buffer_band [list [expr {$die_height - $north_strip + 1.0}] [expr {$die_height - $core_margin - 2.0}]]
 
@@ -90,7 +92,8 @@ set clock_pin [list core_clk bottom $centre_x M5]
 set pin_groups {}
 foreach n {0 1 2 3} {
   set x0 [expr {$edge_strip + $n * $slice_pitch}]
-  lappend pin_groups [list [list cons${n}_pop_*] any top $x0 [expr {$x0 + $slice_width}]]
+  set pop_x [expr {$n < 2 ? $x0 + 1.0 : $x0 + $slice_width - 17.0}]
+  lappend pin_groups [list [list cons${n}_pop_*] any top $pop_x [expr {$pop_x + 16.0}]]
   set bits [lmap k {0 1 2 3 4 5 6 7} { expr {8 * $n + $k} }]
   set scan_x [expr {$n < 2 ? $x0 + 2.0 : $x0 + $slice_width - 12.0}]
   lappend pin_groups [list [concat [lmap bit $bits { list "scan_in\[$bit\]" }] [lmap bit $bits { list "scan_out\[$bit\]" }]] \

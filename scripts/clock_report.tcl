@@ -3,11 +3,9 @@
 source flow/asap7.cfg.tcl
 source scripts/own_checks.tcl
 
-# Cluster's balance point at SS, in ps, unless the targets give it
+# Corner of the cluster's balance window
 # A sink counts by its mean arrival, midway between early and late, as the sign-off
 # counts port budgets. The cap on flat insertion is held against the late arrival.
-set sink_window_ps {500.0 600.0}
-set port_register_window_ps {550.0 600.0}
 set window_corner SS
 set stated_corner SS
 

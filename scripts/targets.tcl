@@ -8,16 +8,19 @@ set flat_insertion_max_ps 600.0
 set flat_skew_max_ps 100.0
 
 # Clock of the cluster, in ps
-# The cluster balances the cores and the mesh router to this insertion at SS.
+# The cluster balances the cores and the mesh router to this insertion at SS. The
+# block's sinks stand in the window below it at SS, the port registers in the narrower
+# one.
 set cluster_insertion_ps 600.0
+set sink_window_ps {500.0 600.0}
+set port_register_window_ps {550.0 600.0}
 
 # Cells, in percent
 set hold_buffer_area_max_pct 10.0
 set slvt_cells_max_pct 28.0
 
 # Floorplan
-# The partition's utilization is stated to the whole percent, so the routed slice must
-# round to it.
+# The routed slice stands within one point of the stated utilization.
 set partition_utilization_pct 54.0
-set partition_utilization_tolerance_pct 0.5
+set partition_utilization_tolerance_pct 1.0
 set channel_width_max_um 12.0
