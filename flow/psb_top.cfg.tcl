@@ -28,23 +28,36 @@ set core_margin 0.54
 set utilization_target {}
 
 # Macros
-# Slices west to east, all R0. Descriptor SRAM N stands under slice N, below the slice's
-# descriptor pins, with its pins facing west into the south strip. The east one stands
-# 5.4 um further west: at 120 um its pin edge lay under a VSS strap of M9, and the
-# router left 320 to 400 violations along that edge in each of three runs, and none
-# with the SRAM 5.4 um to either side.
+# Slices west to east, all R0. Descriptor SRAM N stands under slice N, its pins facing
+# west into the strip, at the end of the slice nearest the channel or edge strip that
+# its consumer's pop path takes north: SRAMs 0 and 1 at the west end, SRAMs 2 and 3 at
+# the east end. An SRAM leaves about 20 of the strip's 59.4 um to routes along it, so
+# none stands between the slices' middle and the centre of the strip, where the buses
+# cross: with SRAMs 0 and 1 at the east end, global routing overflowed by up to 150%
+# beside them. No SRAM's pin edge lies under an M9 strap: at 120 um the pin edge of
+# SRAM 3 lay under a VSS strap, and the router left 320 to 400 violations along that
+# edge in each of three runs, and none with the SRAM 5.4 um to either side. Mirrored so
+# that their pins faced east, SRAMs 0 and 1 left 844 violations along their pin edges.
 set macro_halo 2.0
+set ring_west 12.84
 set ring_under_slice 120.0
 set ring_gap 4.0
 set slice_pitch [expr {$slice_width + $channel}]
 set slice_left [expr {$edge_strip - $core_margin}]
+proc ring_offset {n} {
+  global ring_west ring_under_slice
+  if {$n < 2} {
+    return $ring_west
+  }
+  return [expr {$n == 3 ? $ring_under_slice - 5.4 : $ring_under_slice}]
+}
 set macro_slots [dict create]
 dict set macro_slots psb_slice [lmap n {0 1 2 3} {
   list left [expr {$slice_left + $n * $slice_pitch}] bottom [expr {$south_strip - $core_margin}] R0
 }]
 dict set macro_slots fakeregfile_128x64 [lmap n {0 1 2 3} {
-  set under [expr {$n == 3 ? $ring_under_slice - 5.4 : $ring_under_slice}]
-  list left [expr {$slice_left + $n * $slice_pitch + $under}] top [expr {$north_strip + $slice_height + $ring_gap - $core_margin}] R0
+  list left [expr {$slice_left + $n * $slice_pitch + [ring_offset $n]}] \
+    top [expr {$north_strip + $slice_height + $ring_gap - $core_margin}] R0
 }]
 
 # Regions
@@ -68,9 +81,13 @@ set place_regions {}
 set place_guides {}
 foreach n {0 1 2 3} {
   set x0 [expr {$edge_strip + $n * $slice_pitch}]
-  set under [expr {$n == 3 ? $ring_under_slice - 5.4 : $ring_under_slice}]
+  if {$n < 2} {
+    set box [list [expr {$x0 + [ring_offset $n] + 13.0}] [expr {$x0 + $slice_width - 2.0}]]
+  } else {
+    set box [list [expr {$x0 + 2.0}] [expr {$x0 + [ring_offset $n] - 4.0}]]
+  }
   lappend place_guides [list entries$n [list "u_gather.gen_slice\\\[$n\\\].*"] \
-    [expr {$x0 + 2.0}] 36.0 [expr {$x0 + $under - 4.0}] [expr {$south_strip - 1.0}]]
+    [lindex $box 0] 36.0 [lindex $box 1] [expr {$south_strip - 1.0}]]
 }
 
 # Pins
