@@ -290,45 +290,48 @@ if {[info exists block_clock_balance] && $block_clock_balance} {
 # between the clock pin and the root bring the mean arrival of every register, the
 # blocks' counted at their pin plus their stated insertion, to the target at SS. Being
 # common to every internal path, the trunk's delay and its variation cancel there.
-if {[info exists clock_trunk_target]} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  proc sink_mean {block_masters} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins] {
-      set cell [get_cells -of_objects $pin]
-      set late [get_property $pin arrival_max_rise]
-      if {![string is double -strict $late]} continue
-      if {[get_property $cell ref_name] in $block_masters} {
-        set late [expr {$late + $::block_insertion_stated * $::block_clock_derate}]
-      }
-      set total [expr {$total + $late}]
-      incr count
+# Each clock that follows gets the same mean, because the tester drives the clocks in
+# step in shift and capture: behind the core clock's trunk alone, the paths from the
+# ring clock into the core clock missed hold by up to 230 ps in shift.
+proc sink_mean {clock block_masters} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late]} continue
+    if {[get_property $cell ref_name] in $block_masters} {
+      set late [expr {$late + $::block_insertion_stated * $::block_clock_derate}]
     }
-    return [expr {$total / $count}]
+    set total [expr {$total + $late}]
+    incr count
   }
-  set block_masters [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]} }]
-  set port_bterm [$block findBTerm [lindex $clock_pin 0]]
+  if {!$count} {
+    error "cts: no register of $clock has a clock arrival"
+  }
+  return [expr {$total / $count}]
+}
+proc trunk_delay {block clock target block_masters} {
+  global clock_trunk_step clock_trunk_buffer clock_trunk_buffers_max row_height
+  set dbu [$block getDbUnitsPerMicron]
+  set port_bterm [$block findBTerm $clock]
   set pin_box [$port_bterm getBBox]
   set row [expr {round($row_height * $dbu)}]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {[$pin_box yMax] + 2 * $row - [$pin_box yMax] % $row}]
-  set mean [sink_mean $block_masters]
-  puts [format "cts: mean register arrival %.1f ps before the trunk, target %.1f ps" $mean $clock_trunk_target]
-  set trunk_index 0
+  set pin_y [expr {[$pin_box yMin] + 2 * $row - [$pin_box yMin] % $row}]
+  set mean [sink_mean $clock $block_masters]
+  puts [format "cts: %s mean register arrival %.1f ps before the trunk, target %.1f ps" $clock $mean $target]
+  set added 0
   set step $clock_trunk_step
-  while {$clock_trunk_target - $mean > $step / 2.0} {
-    set buffers [expr {max(1, round(($clock_trunk_target - $mean) / $step))}]
-    if {$trunk_index} {
-      set buffers [expr {max(1, int(($clock_trunk_target - $mean) / $step))}]
-    }
+  while {$target - $mean > $step / 2.0} {
+    set buffers [expr {max(1, ($added ? int(($target - $mean) / $step) : round(($target - $mean) / $step)))}]
     set before $mean
-    for {set added 0} {$added < $buffers} {incr added} {
+    for {set count 0} {$count < $buffers} {incr count} {
       # A buffer right after the pin, ahead of the ones already in
       set port_net [$port_bterm getNet]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] "clock_trunk_buffer_$trunk_index"]
-      set new_net [odb::dbNet_create $block "clock_trunk_$trunk_index"]
+      set name "${clock}_trunk_buffer_$added"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] $name]
+      set new_net [odb::dbNet_create $block "${clock}_trunk_$added"]
       $new_net setSigType CLOCK
       foreach iterm [$port_net getITerms] {
         $iterm disconnect
@@ -338,15 +341,25 @@ if {[info exists clock_trunk_target]} {
       [$buffer findITerm Y] connect $new_net
       $buffer setLocation $pin_x $pin_y
       $buffer setPlacementStatus PLACED
-      incr trunk_index
+      incr added
     }
     estimate_parasitics -placement
-    set mean [sink_mean $block_masters]
+    set mean [sink_mean $clock $block_masters]
     set step [expr {($mean - $before) / $buffers}]
-    puts [format "cts: %d trunk buffers, mean register arrival %.1f ps, %.1f ps a buffer" $trunk_index $mean $step]
-    if {$trunk_index > $clock_trunk_buffers_max || $step <= 0} {
-      error "cts: the trunk does not reach [format %.1f $clock_trunk_target] ps"
+    puts [format "cts: %s, %d trunk buffers, mean register arrival %.1f ps, %.1f ps a buffer" $clock $added $mean $step]
+    if {$added > $clock_trunk_buffers_max || $step <= 0} {
+      error "cts: the trunk of $clock does not reach [format %.1f $target] ps"
     }
+  }
+  return $mean
+}
+if {[info exists clock_trunk_target]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set block_masters [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]} }]
+  set core_mean [trunk_delay $block [lindex $clock_pin 0] $clock_trunk_target $block_masters]
+  foreach clock $clock_trunk_followers {
+    trunk_delay $block $clock $core_mean $block_masters
   }
   detailed_placement
 }

@@ -28,36 +28,32 @@ set core_margin 0.54
 set utilization_target {}
 
 # Macros
-# Slices west to east, all R0. Descriptor SRAM N stands under slice N, its pins facing
-# west into the strip, at the end of the slice nearest the channel or edge strip that
-# its consumer's pop path takes north: SRAMs 0 and 1 at the west end, SRAMs 2 and 3 at
-# the east end. An SRAM leaves about 20 of the strip's 59.4 um to routes along it, so
-# none stands between the slices' middle and the centre of the strip, where the buses
-# cross: with SRAMs 0 and 1 at the east end, global routing overflowed by up to 150%
-# beside them. No SRAM's pin edge lies under an M9 strap: at 120 um the pin edge of
-# SRAM 3 lay under a VSS strap, and the router left 320 to 400 violations along that
-# edge in each of three runs, and none with the SRAM 5.4 um to either side. Mirrored so
-# that their pins faced east, SRAMs 0 and 1 left 844 violations along their pin edges.
+# Slices west to east, all R0. The descriptor SRAMs stand in the south strip with
+# their pins facing west: SRAMs 0 and 1 side by side under the west part of slice 0,
+# SRAMs 2 and 3 under the east end of their slices. An SRAM leaves about 20 of the
+# strip's 59.4 um to routes along it, so none stands between the slices and the centre
+# of the strip on its busy west side, where the ingress and the mesh inputs are. Under
+# the east end of slices 0 and 1, global routing overflowed by up to 150% beside them;
+# under the west end of slice 1, SRAM 1 stood below that slice's push pins and the
+# route overflowed by up to 153% in two of three runs. No SRAM's pin edge lies under an
+# M9 strap: at 120 um the pin edge of SRAM 3 lay under a VSS strap, and the router left
+# 320 to 400 violations along that edge in each of three runs, and none with the SRAM
+# 5.4 um to either side. SRAM 1 stands a whole 10.8 um pitch of the M7 and M9 straps
+# from SRAM 0, since at 51 um it left 301 violations on M4 along its pin edge. Mirrored
+# so that their pins faced east, SRAMs 0 and 1 left 844 violations along their pin
+# edges.
 set macro_halo 2.0
-set ring_west 12.84
-set ring_under_slice 120.0
 set ring_gap 4.0
 set slice_pitch [expr {$slice_width + $channel}]
 set slice_left [expr {$edge_strip - $core_margin}]
-proc ring_offset {n} {
-  global ring_west ring_under_slice
-  if {$n < 2} {
-    return $ring_west
-  }
-  return [expr {$n == 3 ? $ring_under_slice - 5.4 : $ring_under_slice}]
-}
+# Each descriptor SRAM's west edge, from the west edge of slice 0, in um
+set ring_offsets {12.84 45.24 417.0 560.1}
 set macro_slots [dict create]
 dict set macro_slots psb_slice [lmap n {0 1 2 3} {
   list left [expr {$slice_left + $n * $slice_pitch}] bottom [expr {$south_strip - $core_margin}] R0
 }]
-dict set macro_slots fakeregfile_128x64 [lmap n {0 1 2 3} {
-  list left [expr {$slice_left + $n * $slice_pitch + [ring_offset $n]}] \
-    top [expr {$north_strip + $slice_height + $ring_gap - $core_margin}] R0
+dict set macro_slots fakeregfile_128x64 [lmap offset $ring_offsets {
+  list left [expr {$slice_left + $offset}] top [expr {$north_strip + $slice_height + $ring_gap - $core_margin}] R0
 }]
 
 # Regions
@@ -73,21 +69,21 @@ set place_regions {}
 # cycle a push arrives: spread under the slices, those paths missed by 601 ps at
 # placement. Each descriptor ring stays free to stand between its SRAM and its pop
 # buffer in the north strip: held beside the SRAM, the pop count path missed by 641 ps.
+# Slice 3's entries take the half of their slice nearer the centre: across the whole
+# slice, their read into the mesh out register missed by 4.3 ps.
 # A guide holds its registers in its box through global placement alone (flow/place.tcl).
 # Global placement keeps every other cell out of a box, so the boxes take the upper
 # band of the strip and leave the lower band, by the mesh pins, to the shared logic:
 # boxes the strip's full height pushed the credit counters out into the channels and the
 # north strip. A guide is a name, a list of instance patterns and a box in um.
+# Each slice's box of entries, from and to in um from the slice's west edge
+set entry_spans {{56.0 136.5} {2.0 136.5} {2.0 116.0} {2.0 68.5}}
 set place_guides {}
-foreach n {0 1 2 3} {
+foreach n {0 1 2 3} span $entry_spans {
   set x0 [expr {$edge_strip + $n * $slice_pitch}]
-  if {$n < 2} {
-    set box [list [expr {$x0 + [ring_offset $n] + 13.0}] [expr {$x0 + $slice_width - 2.0}]]
-  } else {
-    set box [list [expr {$x0 + 2.0}] [expr {$x0 + [ring_offset $n] - 4.0}]]
-  }
+  lassign $span from to
   lappend place_guides [list entries$n [list "u_gather.gen_slice\\\[$n\\\].*"] \
-    [lindex $box 0] 36.0 [lindex $box 1] [expr {$south_strip - 1.0}]]
+    [expr {$x0 + $from}] 36.0 [expr {$x0 + $to}] [expr {$south_strip - 1.0}]]
 }
 
 # Pins
@@ -211,10 +207,12 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # its stated insertion behind the pin, meet the mean of the top's own (flow/cts.tcl):
 # balanced by the timing view's latest internal arrival, their mean came 15 to 30 ps
 # early, and the flat skew was 106.8 ps with the slices' registers the earliest sinks.
+# A BUFx4 there added 35.6 ps, a step that left slice 3 about 25 ps after the others
+# once routed.
 set block_clock_balance 1
-set block_clock_buffer BUFx4_ASAP7_75t_L
+set block_clock_buffer BUFx6f_ASAP7_75t_L
 # The delay of one buffer there, until the first one put in measures it
-set block_clock_step 30.0
+set block_clock_step 25.0
 set block_clock_buffers_max 2
 set block_clock_derate 1.05
 set block_settings [open flow/psb_slice.cfg.tcl]
@@ -241,14 +239,24 @@ set clock_leaf_slew_aim 52.0
 
 # Delay on the common trunk to the cluster's balance point (flow/cts.tcl)
 # The cluster balances its cores and mesh router to 600 ps at SS, and the block's sinks
-# sit between 500 and 600 ps. The routed tree reads about 40 ps less than the estimate at
-# placement (392 against 434 ps for the top's own sinks in runs/007), so the trunk aims
-# the estimated mean at 600 ps for a routed mean of about 560 ps.
-set clock_trunk_target 600.0
+# sit between 500 and 600 ps. The routed tree reads about 40 ps less than the estimate
+# after the trunk (541.4 against 580.8 ps in runs/009), and its latest sinks stand about
+# 38 ps after the mean, so the trunk aims the estimated mean at 590 ps for a routed mean
+# of about 550 ps. At 580 ps the scan enable reached slice 3 against the cluster's clock
+# 3 ps late; more trunk costs input hold buffers (see hold_buffer_cells).
+set clock_trunk_target 590.0
 set clock_trunk_step 15.0
 set clock_trunk_buffer BUFx6f_ASAP7_75t_L
-set clock_trunk_buffers_max 24
+set clock_trunk_buffers_max 40
+# The ring clock's registers meet the core clock's mean too, since the tester drives
+# both clocks in step in shift and capture.
+set clock_trunk_followers {ring_clk}
 set hold_margin 10
+# The inputs' hold grows with the insertion, since 5% of OCV on the whole clock path
+# stands against a port budget that counts from the mean arrival with no common path:
+# at 540 ps of insertion the top needed 11,651 buffers for hold, 9.8% of its cell area.
+# The kit's hold buffers give several times a buffer's delay for less area.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
 # Global routing leaves a fifth of M2 and M3 to pin access, and a tenth of the upper
