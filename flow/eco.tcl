@@ -45,6 +45,9 @@ if {$violations > 0} {
 # The fillers make way for the repair's cells and fill the rows again after it.
 set extract_args [concat [list -ext_model_file $extraction_rules] $extraction_options]
 remove_fillers
+if {[info exists eco_fixes] && $eco_fixes} {
+  source flow/eco_fix.tcl
+}
 repair_on_routed $eco_setup_margin $eco_hold_margin [list $repair_slew_margin $repair_cap_margin] $extract_args \
   $route_closure_seconds
 filler_placement $fill_cells

@@ -77,7 +77,7 @@ $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/$(1).cfg.t
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
 	$$(call run_step,$(1),route,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/route.tcl)
 
-$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/eco_fix.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(BLOCK_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 # Further routing where violations remain, and timing repair on the extracted wires
@@ -188,8 +188,10 @@ $(eval $(call handoff_views,psb_top))
 handoff: handoff-psb_slice handoff-psb_top
 .PHONY: handoff handoff-psb_slice handoff-psb_top
 
-# Picture of the routed top, drawn in OpenROAD's viewer without a display
-image-top: $(TOP_BUILD)/final/psb_top.def
+# Pictures of the placed and the routed top, drawn in OpenROAD's viewer without a display
+image-top: $(TOP_BUILD)/final/psb_top.def $(TOP_BUILD)/place.odb
+	DESIGN=psb_top DEF_FILE=$(TOP_BUILD)/psb_top.placed.def IMAGE_FILE=$(TOP_BUILD)/psb_top_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
 	DESIGN=psb_top DEF_FILE=$(TOP_BUILD)/final/psb_top.def IMAGE_FILE=$(TOP_BUILD)/psb_top_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
 .PHONY: image-top

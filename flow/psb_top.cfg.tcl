@@ -28,26 +28,22 @@ set core_margin 0.54
 set utilization_target {}
 
 # Macros
-# Slices west to east, all R0. The descriptor SRAMs stand in the south strip with
-# their pins facing west: SRAMs 0 and 1 side by side under the west part of slice 0,
-# SRAMs 2 and 3 under the east end of their slices. An SRAM leaves about 20 of the
-# strip's 59.4 um to routes along it, so none stands between the slices and the centre
-# of the strip on its busy west side, where the ingress and the mesh inputs are. Under
-# the east end of slices 0 and 1, global routing overflowed by up to 150% beside them;
-# under the west end of slice 1, SRAM 1 stood below that slice's push pins and the
-# route overflowed by up to 153% in two of three runs. No SRAM's pin edge lies under an
-# M9 strap: at 120 um the pin edge of SRAM 3 lay under a VSS strap, and the router left
-# 320 to 400 violations along that edge in each of three runs, and none with the SRAM
-# 5.4 um to either side. SRAM 1 stands a whole 10.8 um pitch of the M7 and M9 straps
-# from SRAM 0, since at 51 um it left 301 violations on M4 along its pin edge. Mirrored
-# so that their pins faced east, SRAMs 0 and 1 left 844 violations along their pin
-# edges.
+# Slices west to east, all R0. Descriptor SRAM N stands under slice N, its pins facing
+# west into the strip, at the end of the slice nearest the channel or edge strip that
+# its consumer's pop path takes north: SRAMs 0 and 1 at the west end, SRAMs 2 and 3 at
+# the east end. An SRAM leaves about 20 of the strip's 59.4 um to routes along it, so
+# none stands between the slices' middle and the centre of the strip, where the buses
+# cross: with SRAMs 0 and 1 at the east end, global routing overflowed by up to 150%
+# beside them. No SRAM's pin edge lies under an M9 strap: at 120 um the pin edge of
+# SRAM 3 lay under a VSS strap, and the router left 320 to 400 violations along that
+# edge in each of three runs, and none with the SRAM 5.4 um to either side. Mirrored so
+# that their pins faced east, SRAMs 0 and 1 left 844 violations along their pin edges.
 set macro_halo 2.0
 set ring_gap 4.0
 set slice_pitch [expr {$slice_width + $channel}]
 set slice_left [expr {$edge_strip - $core_margin}]
 # Each descriptor SRAM's west edge, from the west edge of slice 0, in um
-set ring_offsets {12.84 45.24 417.0 560.1}
+set ring_offsets {12.84 161.34 417.0 560.1}
 set macro_slots [dict create]
 dict set macro_slots psb_slice [lmap n {0 1 2 3} {
   list left [expr {$slice_left + $n * $slice_pitch}] bottom [expr {$south_strip - $core_margin}] R0
@@ -69,15 +65,14 @@ set place_regions {}
 # cycle a push arrives: spread under the slices, those paths missed by 601 ps at
 # placement. Each descriptor ring stays free to stand between its SRAM and its pop
 # buffer in the north strip: held beside the SRAM, the pop count path missed by 641 ps.
-# Slice 3's entries take the half of their slice nearer the centre: across the whole
-# slice, their read into the mesh out register missed by 4.3 ps.
 # A guide holds its registers in its box through global placement alone (flow/place.tcl).
 # Global placement keeps every other cell out of a box, so the boxes take the upper
 # band of the strip and leave the lower band, by the mesh pins, to the shared logic:
 # boxes the strip's full height pushed the credit counters out into the channels and the
 # north strip. A guide is a name, a list of instance patterns and a box in um.
-# Each slice's box of entries, from and to in um from the slice's west edge
-set entry_spans {{56.0 136.5} {2.0 136.5} {2.0 116.0} {2.0 68.5}}
+# Each slice's box of entries, from and to in um from the slice's west edge, clear of
+# its descriptor SRAM
+set entry_spans {{25.84 136.5} {25.84 136.5} {2.0 116.0} {2.0 110.6}}
 set place_guides {}
 foreach n {0 1 2 3} span $entry_spans {
   set x0 [expr {$edge_strip + $n * $slice_pitch}]
@@ -239,12 +234,10 @@ set clock_leaf_slew_aim 52.0
 
 # Delay on the common trunk to the cluster's balance point (flow/cts.tcl)
 # The cluster balances its cores and mesh router to 600 ps at SS, and the block's sinks
-# sit between 500 and 600 ps. The routed tree reads about 40 ps less than the estimate
-# after the trunk (541.4 against 580.8 ps in runs/009), and its latest sinks stand about
-# 38 ps after the mean, so the trunk aims the estimated mean at 590 ps for a routed mean
-# of about 550 ps. At 580 ps the scan enable reached slice 3 against the cluster's clock
-# 3 ps late; more trunk costs input hold buffers (see hold_buffer_cells).
-set clock_trunk_target 590.0
+# sit between 500 and 600 ps. The routed tree read 28 ps less than the estimate after
+# the trunk (585.2 against 613.6 ps in runs/009), and the latest sinks stood about 48 ps
+# after the mean, so the trunk aims the estimated mean at 580 ps.
+set clock_trunk_target 580.0
 set clock_trunk_step 15.0
 set clock_trunk_buffer BUFx6f_ASAP7_75t_L
 set clock_trunk_buffers_max 40
@@ -252,11 +245,6 @@ set clock_trunk_buffers_max 40
 # both clocks in step in shift and capture.
 set clock_trunk_followers {ring_clk}
 set hold_margin 10
-# The inputs' hold grows with the insertion, since 5% of OCV on the whole clock path
-# stands against a port budget that counts from the mean arrival with no common path:
-# at 540 ps of insertion the top needed 11,651 buffers for hold, 9.8% of its cell area.
-# The kit's hold buffers give several times a buffer's delay for less area.
-set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
 # Global routing leaves a fifth of M2 and M3 to pin access, and a tenth of the upper
@@ -266,3 +254,14 @@ set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 set route_adjustments {{M2-M3 0.20} {M4-M7 0.10}}
 set route_setup_margin 10
 set route_threads 8
+
+# Closing stage
+# Targeted fixes on the routed top (flow/eco_fix.tcl): a buffer on each port that meets
+# a slice pin with none, a hold buffer at each input path within 30 ps of hold, which
+# sign-off read up to 18 ps below the flow's figure, and a stronger launching flop for
+# each setup miss.
+set eco_fixes 1
+set eco_buffer_block_ports 1
+set eco_input_hold_margin 30
+set eco_hold_cell HB4xp67_ASAP7_75t_L
+set eco_upsize_launch 1

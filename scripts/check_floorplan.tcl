@@ -240,19 +240,17 @@ if {$design eq "psb_slice"} {
   result die:outline [expr {$width * $height <= 153000.0 && $ratio >= 2.35 && $ratio <= 2.65}] \
     [format "die %.1f x %.1f um, %.0f um2 and %.2f:1, planned at most 153,000 um2 at about 2.5:1" $width $height [expr {$width * $height}] $ratio]
 
-  # Descriptor SRAMs: SRAMs 0 and 1 under slice 0, SRAMs 2 and 3 under their own slices
-  # The west side of the south strip carries the buses to the ingress and the centre,
-  # so no SRAM stands under slice 1 (runs/009).
+  # Descriptor SRAMs: one under each slice
   set rings [macros_of fakeregfile_128x64]
   set placed_under 0
-  foreach ring $rings host {0 0 2 3} {
+  foreach ring $rings slice $slices {
     set r [$ring getBBox]
-    set s [[lindex $slices $host] getBBox]
+    set s [$slice getBBox]
     if {[$r xMin] >= [$s xMin] && [$r xMax] <= [$s xMax] && [$r yMax] <= [$s yMin]} {
       incr placed_under
     }
   }
-  result macros:rings [expr {[llength $rings] == 4 && $placed_under == 4}] "$placed_under of [llength $rings] descriptor SRAMs under their planned slices (0, 0, 2, 3)"
+  result macros:rings [expr {[llength $rings] == 4 && $placed_under == 4}] "$placed_under of [llength $rings] descriptor SRAMs under their slice"
 }
 
 # Threshold flavours: SLVT on at most 28% of the cells, taps aside

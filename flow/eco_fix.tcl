@@ -1,0 +1,142 @@
+# Targeted fixes on the routed database, where the level asks for them
+#
+# Sourced by the closing stage with the fillers out. Each fix edits cells, then the
+# touched nets are routed again incrementally, so that the database stays routed.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row [expr {round($row_height * $dbu)}]
+set touched {}
+set resized {}
+
+# Net of a new cell between a driver's net and some of its load pins
+proc insert_before {block master_name name loads} {
+  set first [lindex $loads 0]
+  set net [$first getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $new_net
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $new_net
+  lassign [[$first getInst] getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return [list $cell $net $new_net]
+}
+
+global_route -start_incremental
+
+# Buffer each port that meets a block pin with no buffer at the top
+# Placement buffers the ports that meet logic and the consumer load ports; the scan
+# ports of the slices' chains meet only a slice pin and a lockup latch, and sign-off
+# counts both as logic.
+if {[info exists eco_buffer_block_ports] && $eco_buffer_block_ports} {
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ni {INPUT OUTPUT}} continue
+    set meets_block 0
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        set meets_block 1
+      } elseif {[string match BUF* [$master getName]]} {
+        set buffered 1
+      }
+    }
+    if {!$meets_block || $buffered} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "eco_port_buffer_$added"]
+    set inner [odb::dbNet_create $block "eco_port_net_$added"]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [expr {max([$box yMin], $row * 2)}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    lappend touched $net $inner
+    incr added
+  }
+  puts "eco: $added ports that meet a block pin buffered"
+}
+
+# Give each input path that holds by less than the margin a hold buffer at its endpoint
+# The flow counts the input budgets from a mean arrival that sign-off and the flat timing
+# read up to 18 ps later, so the few inputs within that of their hold get it here,
+# endpoint by endpoint, instead of a larger margin on every path of the level.
+if {[info exists eco_input_hold_margin]} {
+  unset_dont_use [get_lib_cells */$eco_hold_cell]
+  estimate_parasitics -global_routing
+  set added 0
+  set paths [find_timing_paths -from [all_inputs] -path_delay min -slack_max $eco_input_hold_margin \
+    -group_path_count 200 -endpoint_path_count 1]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    lassign [insert_before $block $eco_hold_cell "eco_hold_$added" [list $iterm]] cell net new_net
+    lappend touched $net $new_net
+    incr added
+  }
+  puts "eco: $added input paths within $eco_input_hold_margin ps of hold given a hold buffer"
+}
+
+# Give the launching flop of each path that misses setup the next stronger drive
+if {[info exists eco_upsize_launch] && $eco_upsize_launch} {
+  estimate_parasitics -global_routing
+  set added 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set iterm [sta::sta_to_db_pin $start]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDFHx)([0-9])(_.*)$} $master -> stem drive tail]} continue
+    set stronger [[ord::get_db] findMaster "${stem}[expr {$drive + 1}]$tail"]
+    if {$stronger eq "NULL"} continue
+    $inst swapMaster $stronger
+    lappend resized [$inst getName]
+    foreach other [$inst getITerms] {
+      if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$other getNet]
+      }
+    }
+    incr added
+  }
+  puts "eco: $added launching flops of setup misses given a stronger drive"
+}
+
+# Legalize the new and resized cells alone, and route the touched nets again
+# The cells that stand are locked, so that only the new and resized ones move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]] && [$inst getName] ni $resized} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+global_connect
+detailed_route -droute_end_iter 64 -verbose 1
