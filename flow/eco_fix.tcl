@@ -27,6 +27,19 @@ proc insert_before {block master_name name loads} {
   return [list $cell $net $new_net]
 }
 
+# Time the routed wires as sign-off does: the port budgets count from the mean clock
+# arrival, which the constraints take when they are read, so they are read again once
+# the wires are extracted.
+proc time_routed_wires {} {
+  global extract_args build_dir
+  extract_parasitics {*}$extract_args
+  write_spef $build_dir/eco_fix.spef
+  read_spef $build_dir/eco_fix.spef
+  file delete $build_dir/eco_fix.spef
+  read_timing_setup
+}
+time_routed_wires
+
 global_route -start_incremental
 
 # Buffer each port that meets a block pin with no buffer at the top
@@ -73,31 +86,42 @@ if {[info exists eco_buffer_block_ports] && $eco_buffer_block_ports} {
 }
 
 # Give each input path that holds by less than the margin a hold buffer at its endpoint
-# The flow counts the input budgets from a mean arrival that sign-off and the flat timing
-# read up to 18 ps later, so the few inputs within that of their hold get it here,
-# endpoint by endpoint, instead of a larger margin on every path of the level.
+# Only endpoints whose setup has room for the buffer get one: the same input reaches
+# some registers by short and by long paths, and a buffer there turned a hold miss into
+# a setup miss of 10.7 ps.
 if {[info exists eco_input_hold_margin]} {
+  # Setup slack that an endpoint keeps for the hold buffer, in ps, unless the level
+  # gives it
+  if {![info exists eco_input_hold_setup_room]} {
+    set eco_input_hold_setup_room 80
+  }
   unset_dont_use [get_lib_cells */$eco_hold_cell]
-  estimate_parasitics -global_routing
   set added 0
   set paths [find_timing_paths -from [all_inputs] -path_delay min -slack_max $eco_input_hold_margin \
     -group_path_count 200 -endpoint_path_count 1]
+  set skipped 0
   foreach path $paths {
     set pin [get_property $path endpoint]
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} continue
+    # Leave the endpoints whose setup has no room for the hold buffer's delay
+    set setup_paths [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+    if {![llength $setup_paths] || [get_property [lindex $setup_paths 0] slack] < $eco_input_hold_setup_room} {
+      incr skipped
+      continue
+    }
     lassign [insert_before $block $eco_hold_cell "eco_hold_$added" [list $iterm]] cell net new_net
+    $cell setDoNotTouch 1
     lappend touched $net $new_net
     incr added
   }
-  puts "eco: $added input paths within $eco_input_hold_margin ps of hold given a hold buffer"
+  puts "eco: $added input paths within $eco_input_hold_margin ps of hold given a hold buffer, $skipped left for their setup"
 }
 
-# Give the launching flop of each path that misses setup the next stronger drive
+# Give the launching flop of each path within the setup margin the next stronger drive
 if {[info exists eco_upsize_launch] && $eco_upsize_launch} {
-  estimate_parasitics -global_routing
   set added 0
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 50 -endpoint_path_count 1] {
     set start [get_property $path startpoint]
     set iterm [sta::sta_to_db_pin $start]
     if {$iterm eq "NULL"} continue

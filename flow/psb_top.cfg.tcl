@@ -257,11 +257,12 @@ set route_threads 8
 
 # Closing stage
 # Targeted fixes on the routed top (flow/eco_fix.tcl): a buffer on each port that meets
-# a slice pin with none, a hold buffer at each input path within 30 ps of hold, which
-# sign-off read up to 18 ps below the flow's figure, and a stronger launching flop for
-# each setup miss.
+# a slice pin with none, a hold buffer at each input path within 15 ps of hold, and a
+# stronger launching flop for each path within the setup margin, all timed on the
+# extracted wires. With the budgets read before extraction, the stage saw 10 ps of hold
+# on mesh_out_ready where sign-off read -8.7 ps.
 set eco_fixes 1
 set eco_buffer_block_ports 1
-set eco_input_hold_margin 30
+set eco_input_hold_margin 15
 set eco_hold_cell HB4xp67_ASAP7_75t_L
 set eco_upsize_launch 1
