@@ -257,12 +257,13 @@ set route_threads 8
 
 # Closing stage
 # Targeted fixes on the routed top (flow/eco_fix.tcl): a buffer on each port that meets
-# a slice pin with none, a hold buffer at each input path within 15 ps of hold, and a
+# a slice pin with none, a hold buffer at each input path within 8 ps of hold, and a
 # stronger launching flop for each path within the setup margin, all timed on the
 # extracted wires. With the budgets read before extraction, the stage saw 10 ps of hold
-# on mesh_out_ready where sign-off read -8.7 ps.
+# on mesh_out_ready where sign-off read -8.7 ps. At 15 ps, 94 hold buffers on the
+# fanout of mesh_out_ready slowed its long paths into the gather by about 3 ps.
 set eco_fixes 1
 set eco_buffer_block_ports 1
-set eco_input_hold_margin 15
+set eco_input_hold_margin 8
 set eco_hold_cell HB4xp67_ASAP7_75t_L
 set eco_upsize_launch 1
