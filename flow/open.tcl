@@ -60,15 +60,10 @@ proc read_physical_views {} {
 
 # Constraints and wire values, read again after each checkpoint
 proc read_timing_setup {} {
-  global design rc_script dont_use_cells hold_buffer_cells
+  global design rc_script dont_use_cells
   read_sdc constraints/$design.sdc
   source $rc_script
   set_dont_use $dont_use_cells
-
-  # Free the kit's hold buffers where the level asks for them
-  if {[info exists hold_buffer_cells]} {
-    unset_dont_use $hold_buffer_cells
-  }
 }
 
 # Checkpoint of a stage
