@@ -5,8 +5,9 @@ Glasgow-PSB design review
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. Rows R1 to R11 are the faults it
 found, rows S1 to S5 the cases of a second review of the plan, row S6 a
-fault that the message model found, and row S7 one that the gate-level runs of
-the routed slice found. Every fix is in the specification. A test
+fault that the message model found, row S7 one that the gate-level runs of
+the routed slice found, and rows N1 to N3 those of a review of the revised
+outline and clock plan. Every fix is in the specification. A test
 or run marked planned has not run yet. Bench runs, all passing at 8 push
 entries, are ``workload``, ``evict``,
 ``resets``, ``collide_a``, ``collide_b``, ``regs`` and ``random``.
@@ -82,8 +83,10 @@ passing covers its row only at those sizes.
        mesh in stops.
      - Other accesses wait at most 8 cycles, and ``ld_ready`` falls at least
        every other cycle while one waits.
-     - ``pipe`` passes at two push entries only, ``collide_b`` passes
-       (loads every cycle with pushes)
+     - ``pipe`` passes at two push entries, ``collide_b`` passes (loads
+       every cycle with pushes), and the bench's arbiter check holds the
+       8-cycle bound in every slice on every run at 8 entries (longest wait 6
+       cycles, runs/008)
    * - R8
      - medium
      - With one counter per producer, a consumer that stops popping holds every
@@ -96,7 +99,8 @@ passing covers its row only at those sizes.
      - The area estimate took 0.16 um2 a cell, and the slice came out 58.9%
        full with its SRAMs too tall for the north half.
      - Area is counted from flops and other cells, and the outline is redrawn
-       from synthesis: the slice is 138.5 x 175.5 um and the die 604 x 253.8 um.
+       from synthesis, and again from the routed slice: the slice is now
+       138.5 x 178.2 um and the die 604 x 251.1 um (runs/009).
      - runs/002 (53.3%), held to 54% by ``check-floorplan-slice`` in CI
    * - R10
      - medium
@@ -175,6 +179,42 @@ passing covers its row only at those sizes.
        interface specification).
      - ``resets``, case "shift mode entered and left under both resets", on
        the routed slice netlist in the sign-off's gate-level runs
+   * - N1
+     - high
+     - A delay on the common clock trunk moves every sink alike. The ports
+       missed the cluster's 600 ps clock by about 159 ps, but the latest sink
+       was already 98 ps after the port registers, so the delay needed would
+       put it past 600 ps.
+     - The spread is narrowed before the trunk is lengthened: early leaves are
+       raised to the median, high-slew leaves get stronger cells, and the trunk
+       between ``core_clk`` and the root takes the rest. Every sink stands
+       between 500 and 600 ps at SS, the port registers between 550 and 600 ps.
+     - the clock report at SS and FF with its windows, and the flat timing
+       against the mean and the cluster's clock in both modes, runs/009: every
+       sink 508.1 to 580.0 ps, skew 71.9 ps, the ports against the cluster's
+       clock met but for ``scan_en`` into slice 3 (-5.7 ps); the port
+       registers below 550 ps and the late arrival of 619.8 ps stay open
+   * - N2
+     - high
+     - At about 54 um the south strip overflowed in global routing where every
+       slice's buses met; a 150,000 um2 outline leaves about that.
+     - The outline is 604 x 251.1 um within 153,000 um2, with a 59.4 um south
+       strip. The gather's entries stand under their slices, and no descriptor
+       SRAM stands between the slices' middle and the centre of the strip.
+     - the top's global route on this outline and its congestion map, and
+       ``die_area_um2`` in the sign-off, runs/009: 151,664 um2; the route
+       passed in two of four placements of the settings kept, and the one
+       signed off has no router violation
+   * - N3
+     - medium
+     - At 54% the slice needs about 24,775 um2 of core, and 972 hold buffers
+       in the closing stage point to a margin rather than to short paths.
+     - The slice is capped at 25,500 um2. The 972 buffers went to 37 scan
+       hops inside the slice at 11 to 15 ps of hold at FF under a 15 ps margin
+       that only the ports need; the closing stage now repairs to 8 ps and adds
+       none, and the slice is 138.5 x 178.2 um.
+     - the closing stage's hold report before repair, and the routed slice at
+       54.74% utilization in runs/009
 
 Row S6 was not found by a review. The message model found it with its
 environment allowed to push a held line to any consumer, and that run stops on

@@ -2,7 +2,7 @@
 Glasgow-PSB integration notes
 =============================
 
-Glasgow-PSB is placed once in each cluster, 604 x 248.4 um, with its long north
+Glasgow-PSB is placed once in each cluster, 604 x 251.1 um, with its long north
 edge under the four consumer cores and its south edge facing the mesh router.
 Each consumer's load and pop ports sit on the north edge above that consumer's
 slice. Mesh, snoop, clock, reset and scan pins are on the south edge with
@@ -16,14 +16,13 @@ Figures marked (estimate) rest on the slice's abstract or on the SRAMs'
 typical-only models. That covers every timing figure of a path through an SRAM
 or through the slice's timing view, every clock arrival that includes an SRAM
 clock pin, and every power and IR figure, which rest on the stated SRAM power.
-Each measured figure names the run that made it. The layout of runs/007 is the
-last one measured, and the figures of the coming layout are listed in
-runs/README.rst.
+Each measured figure names the run that made it. The layout of runs/009 is the
+last one measured.
 
 Outline and pins
 ================
 
-The die is 604 x 248.4 um (150,033.6 um2), with its origin at the south-west
+The die is 604 x 251.1 um (151,664.4 um2), with its origin at the south-west
 corner. Pins on the north and south edges are on M5 and pins on the west and
 east edges on M4. The pin placer puts each pin within the stretch of its group
 below, and the top's LEF in each hand-off gives every pin's exact place.
@@ -37,21 +36,37 @@ below, and the top's LEF in each hand-off gives every pin's exact place.
      - Stretch (um)
      - Pins
    * - north
-     - ``cons0_ld_*``, ``cons0_pop_*``
-     - x 10.0 to 148.5
-     - 238
+     - ``cons0_ld_*``
+     - above slice 0's ``ld_*`` pins, each in its pin's column (x 10.0 plus the pin's x in the slice)
+     - 172
    * - north
-     - ``cons1_ld_*``, ``cons1_pop_*``
-     - x 158.5 to 297.0
-     - 238
+     - ``cons0_pop_*``
+     - x 11.0 to 27.0
+     - 66
    * - north
-     - ``cons2_ld_*``, ``cons2_pop_*``
-     - x 307.0 to 445.5
-     - 238
+     - ``cons1_ld_*``
+     - above slice 1's ``ld_*`` pins, each in its pin's column (x 158.5 plus the pin's x in the slice)
+     - 172
    * - north
-     - ``cons3_ld_*``, ``cons3_pop_*``
-     - x 455.5 to 594.0
-     - 238
+     - ``cons1_pop_*``
+     - x 159.5 to 175.5
+     - 66
+   * - north
+     - ``cons2_ld_*``
+     - above slice 2's ``ld_*`` pins, each in its pin's column (x 307.0 plus the pin's x in the slice)
+     - 172
+   * - north
+     - ``cons2_pop_*``
+     - x 428.5 to 444.5
+     - 66
+   * - north
+     - ``cons3_ld_*``
+     - above slice 3's ``ld_*`` pins, each in its pin's column (x 455.5 plus the pin's x in the slice)
+     - 172
+   * - north
+     - ``cons3_pop_*``
+     - x 577.0 to 593.0
+     - 66
    * - south
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - x 12.0 to 22.0
@@ -94,11 +109,11 @@ below, and the top's LEF in each hand-off gives every pin's exact place.
      - 16
    * - west
      - ``ring_in_*``, ``ring_clk``, ``ring_rst_n``
-     - y 60.0 to 188.4
+     - y 60.0 to 191.1
      - 20
    * - east
      - ``ring_out_*``
-     - y 60.0 to 188.4
+     - y 60.0 to 191.1
      - 18
 
 Each consumer's load pins stand in the columns of the slice's ``ld_*`` pins
@@ -114,7 +129,7 @@ the cluster delivers the clock to the neighbouring cores and to the mesh router
 600 ps after the moment at which it reaches this pin at SS, the cluster's
 balance point, and its own sinks are placed there. At FF it assumes
 600 ps x L(FF) / L(SS), the block's own ratio of fast to slow mean insertion
-(371.0 ps on runs/007), until you state the cluster's fast figure. Skew is
+(357.9 ps on runs/009), until you state the cluster's fast figure. Skew is
 counted across both levels, from the earliest to the latest sink of the block.
 
 .. list-table::
@@ -123,40 +138,37 @@ counted across both levels, from the earliest to the latest sink of the block.
 
    * - Insertion from the ``core_clk`` pin
      - Plan at SS
-     - runs/007 at SS (estimate)
-     - runs/007 at FF (estimate)
+     - runs/009 at SS (estimate)
+     - runs/009 at FF (estimate)
    * - every flop and SRAM clock pin, mean arrival
      - 500 to 600 ps
-     - 346.5 to 459.2 ps
-     - 199.1 to 314.2 ps
+     - 508.1 to 580.0 ps
+     - 302.2 to 353.2 ps
    * - mean of all sinks
      - about 565 ps
-     - 376.6 ps
-     - 232.9 ps
+     - 541.5 ps
+     - 323.0 ps
    * - latest late arrival
      - at most 600 ps
-     - 489.2 ps
-     - 334.5 ps
+     - 619.8 ps (open)
+     - 378.2 ps
    * - registers on ``core_clk`` port paths, mean arrival
      - 550 to 600 ps
-     - 344.4 to 414.4 ps
-     - 199.4 to 268.6 ps
+     - 516.9 to 580.0 ps, 1,983 of 2,204 below 550 ps (open)
+     -
    * - skew across both levels
      - at most 100 ps
-     - 112.7 ps
-     - 115.1 ps
+     - 71.9 ps
+     - 51.0 ps
 
-The tree of runs/007 was built to an earlier plan, which put the block's sinks
-under 600 ps rather than at it, so its sinks lie below both windows and its
-skew is over the limit. The plan adds the missing delay on the common trunk
-between the pin and the first branch once the spread is narrowed, so that it
-moves every sink alike and leaves internal timing as it is. The SS figures of
-runs/007 but the port registers' are from its own checks. The port register
-figures and the FF figures were measured afterwards by the clock report on the
-same layout, with
-the slice's parasitics from its sign-off extraction, because the flow's own
-slice parasitics of runs/007 had been replaced by a later build. At SS that
-extraction reads the slice's insertion 0.4 ps below the flow's.
+The trunk between the pin and the first branch carries 11 clock buffers, and
+``ring_clk`` has a trunk of its own that brings its registers to the same mean,
+because the tester drives both clocks in step in shift. The mean of each group
+of port registers lies 6 ps below to 7 ps above the block's mean at SS (mesh
+inputs 535.3 ps, mesh outputs 541.4 ps, snoop 548.2 ps, load ports 536.7 to
+544.5 ps), so the registers sit at the balance point with the rest of the
+block, but below the window's floor of 550 ps. The latest late arrival, with the
+5% derate on the whole clock path, stands over the 600 ps cap (runs/009).
 
 The clock report (``make own-clock``, in ``build/own/clock_report.txt``) is part
 of the hand-off. It gives these figures at SS and FF, each port interface's
@@ -234,12 +246,14 @@ a bound of 1.0 ns from the pin to its two-flop synchronizers, with the clock
 latency left out and no hold check. In ``shift`` the tester drives them in step
 with its clock, with 4.0 ns of input delay.
 
-On runs/007 flat timing met setup and hold against the mean in both modes at SS
-and FF (``func`` at SS: setup +36.3 ps, hold +21.2 ps; at FF: +253.5 ps and
-+9.9 ps) (estimate). Against the cluster's clock it failed, with D at 223.4 ps:
-input setup -158.5 ps at SS (``mesh_out_ready`` into the gather), and output
-hold -157.8 ps at SS (``mesh_out_side``) and -102.1 ps at FF (``cons2_ld_data``)
-(estimate). These stand open until the tree reaches the balance point.
+On runs/009 flat timing against the mean meets hold in both modes at SS and
+FF and setup everywhere but ``func`` at SS, where five paths into the gather
+miss by up to 3.0 ps (estimate). Against the cluster's clock, with D at 58.5 ps
+at SS and 34.9 ps at FF, every check passes but input setup at SS, where
+``scan_en`` reaches slice 3's scan enables 5.7 ps late. ``mesh_out_ready`` into
+the gather now meets it, with the block's sinks 58.5 ps from the balance point
+instead of 223.4 ps, and output
+hold is +29.5 ps at SS and +9.4 ps at FF (estimate).
 
 The load port is the only path through the block without a register between
 its pins and the slice. Its inputs are captured and its outputs launched by
@@ -338,23 +352,23 @@ it at SS. The other corners are measured figures, not stated ones.
      - In its four places, mean (estimate)
    * - SS
      - 196 ps
-     - 209.7 ps (runs/007)
-     - 194.6 to 196.9 ps (runs/007)
+     - 214.3 ps (runs/009)
+     - 199.2 to 199.5 ps (runs/009)
    * - TT
      - not stated
-     - 153.9 ps
-     - 146.3 to 147.6 ps
+     - 153.9 ps (runs/007)
+     - 146.3 to 147.6 ps (runs/007)
    * - FF
      - not stated
-     - 124.4 ps
-     - 119.9 to 120.9 ps
+     - 126.0 ps (runs/009)
+     - 121.2 to 121.5 ps (runs/009)
 
 The slice alone is timed with the ``BUFx4_ASAP7_75t_L`` driver of its own
 constraints on ``core_clk``, which adds about 15 ps at SS that a placed slice,
 driven by the top's tree, does not see. The stated figure is therefore the one measured
-in the four places. The TT and FF figures were measured by the clock report on
-the layout of runs/007, with the slice's sign-off parasitics as described under
-`Clock`_. Each placed copy must come within 25 ps of the stated figure at SS,
+in the four places. The SS and FF figures were measured by the clock report on the layout of
+runs/009, the TT figures on that of runs/007, with the slice's sign-off
+parasitics as described under `Clock`_. Each placed copy must come within 25 ps of the stated figure at SS,
 and within 25 ps of the slice alone at the other corners. The slice's timing
 view at each corner carries the insertion as ``core_clk``'s
 ``min_clock_tree_path`` and ``max_clock_tree_path``, at nominal delay without
@@ -365,7 +379,7 @@ The slice abstract
 
 The slice is placed four times, ``u_slice0`` to ``u_slice3``, west to east, all
 R0, each with its south-west corner at x = 10.0 + 148.5 N um and y = 59.4 um, a
-pitch of 148.5 um. Its abstract has the 138.5 x 175.5 um outline, obstructions
+pitch of 148.5 um. Its abstract has the 138.5 x 178.2 um outline, obstructions
 on M1 to M6, signal pins along the north (``ld_*``) and south edges,
 ``core_clk`` at the middle of the south edge, and supply pins on M6. The top
 routes its signals over the slices on M7.

@@ -390,14 +390,14 @@ Floorplan
      - Size (um)
      - Contents
    * - die
-     - 604 x 248.4
+     - 604 x 251.1
      -
    * - north strip
      - 604 x 13.5
      - consumer port buffers, in the columns of their pins, and the four pop
        buffers
    * - slice row
-     - four slices of 138.5 x 175.5, channels 10 wide
+     - four slices of 138.5 x 178.2, channels 10 wide
      - slices 0 to 3 from west to east, all R0, clock pin at the middle of each
        slice's south edge
    * - west and east edge strips
@@ -405,10 +405,10 @@ Floorplan
      - the pop paths of consumers 0 and 3
    * - south strip
      - 604 x 59.4
-     - ingress, gather output and clock entry at the centre; under each slice
-       its gather input buffers, its consumer's credit counters, its ring
-       controller and descriptor SRAM; a distributor stage under each slice
-       pair; the ring node at the west end
+     - ingress with the credit counters, gather output and clock entry at the
+       centre; under each slice its gather entries and its descriptor SRAM,
+       SRAMs 0 and 1 at the west end of their slices and SRAMs 2 and 3 at the
+       east end; a distributor stage under each slice pair
 
 Slice and die
 -------------
@@ -420,22 +420,22 @@ and 10% more for the tree and repair made 7,142 um2, so a slice needed
 (7,142 + 5,969) / 0.54 = 24,280 um2. At a width of 0.79 of the height this gave
 138.5 x 175.5 um.
 
-The routed slice of runs/007 holds 13,378 um2 of cells and macros by the flow's
-own count, 7,409 um2 of them cells and taps, and is 55.83% full. At 54% it would
-need (7,409 + 5,969) / 0.54 = 24,775 um2 of core, about 25,120 um2 of die. Of
-its cells, 972 are hold buffers that the closing stage put in for 37 endpoints,
-and their cause is to be fixed before the slice is resized. The slice's die area
-is therefore capped at 25,500 um2, and the slice stays 138.5 x 175.5 um
-(24,306.75 um2 of die) under that cap. Its core of 23,961 um2 holds 12,939 um2
-at 54%, so its cells and taps must come to about 6,970 um2, about 440 um2 less
-than in runs/007. If they do not, the height grows in steps of 2.7 um at the
-same width, and 178.2 um is the most that the top's cap allows with the strips
-below.
+The routed slice of runs/007 held 13,378 um2 of cells and macros by the flow's
+own count, 7,409 um2 of them cells and taps, and was 55.83% full. At 54% it
+would need (7,409 + 5,969) / 0.54 = 24,775 um2 of core, about 25,120 um2 of die,
+so the slice's die area is capped at 25,500 um2. Of its cells, 972 were hold
+buffers that the closing stage put in for 37 scan hops inside the slice, at 11
+to 15 ps of hold slack at FF under a 15 ps margin that only the ports need. With
+that stage's margin at 8 ps it adds none (runs/009). The width stays 138.5 um,
+held by the two facing SRAM pairs and the strap pitch, so the height takes the
+growth in steps of 2.7 um: at 178.2 um the slice is 24,680 um2 of die with a
+core of 24,332 um2, and the routed slice holds 13,319 um2 there, 54.74% full
+(runs/009). 180.9 um would put the top over its cap.
 
 The die is as wide as four slices, three channels and two edge strips,
 2 x 10 + 4 x 138.5 + 3 x 10 = 604 um, and as tall as the north strip, the slice
-row and the south strip, 13.5 + 175.5 + 59.4 = 248.4 um. That is
-150,033.6 um2, under the top's cap of 153,000 um2, which is the die of four
+row and the south strip, 13.5 + 178.2 + 59.4 = 251.1 um. That is
+151,664.4 um2, under the top's cap of 153,000 um2, which is the die of four
 slices at their cap (about 142 x 180 um) with the same strips and channels at
 2.5:1, about 617 x 247 um.
 
@@ -444,12 +444,29 @@ slice's origin stays on the straps' pitch. The first global route of the top
 overflowed at 54 um in the middle of the strip, where every slice's push and
 response buses met, and at 8 um in the north strip where the descriptor paths
 leave the channels (runs/005). The north strip became 13.5 um, and the south
-strip was 64.8 um in the runs since. At 59.4 um what serves one consumer stands
-under that consumer's slice, so that only the shared mesh buses cross the
-middle of the strip. The top's global route on this outline, with its
-congestion map, is judged before the outline is taken (see runs/README.rst).
+strip was 64.8 um in the runs since. At 59.4 um the gather's entries for each slice stand under that
+slice, near its response pins, held there through global placement by a guide
+in the upper band of the strip, so that the slices' response buses stay short
+and only the shared mesh buses cross the middle. The credit counters stay by
+the ingress, which reads and counts in every bank in the cycle a push arrives:
+spread under the slices, those paths missed by 601 ps at placement. Each
+descriptor ring controller stands between its SRAM in the south strip and its
+pop buffer in the north strip, where the placer puts it: held beside the SRAM,
+the pop count path missed by 641 ps.
 
-The ratio is 604 / 248.4 = 2.43:1, against the requirements' outline of about
+A descriptor SRAM is 33.6 um tall and leaves about 20 um of the strip to
+routes along it, so each stands at the end of its slice nearest the channel or
+edge strip that its consumer's pop path takes north: SRAMs 0 and 1 at the west
+end of their slices and SRAMs 2 and 3 at the east end. Under the east end of
+slices 0 and 1, in the way of the buses that run toward the ingress and the
+centre, global routing overflowed by up to 150% beside them. SRAM 1 still
+stands below slice 1's push pins and in the way of slice 0's buses, and the
+route beside it passed in two of four placements of this outline and
+overflowed in the other two. Both SRAMs of the west side under slice 0 routed
+globally but left 301 and more violations along SRAM 1's pin edge. The top's
+placement and global route on this outline are recorded in runs/009.
+
+The ratio is 604 / 251.1 = 2.41:1, against the requirements' outline of about
 2.5:1. The width follows from the slice, whose width is held by its two facing
 SRAM pairs and by the strap pitch, and the height from the slice and the
 strips. A 617 um die with 142 um slices would need its slice pitch off the
@@ -580,12 +597,18 @@ tree was built to an earlier plan, the flat mean was 376.6 ps and the skew
 112.7 ps, so the trunk needs about 200 ps once the spread is narrowed. A port
 path whose own length misses the cluster's clock is registered at the pin and
 never helped by moving the clock. The 450 ps path from ``mesh_out_ready`` into
-the gather is one such path.
+the gather missed the cluster's clock by 158.5 ps with the sinks at 376.6 ps
+(runs/007). With the sinks at 541.5 ps it meets it (runs/009), so the pin keeps
+no register of its own and the frozen RTL stands. A register behind a one-entry
+skid was built for it and left unmerged: it cut the path to three cell levels,
+but one bench case depends on mesh out holding exactly five beats and failed
+with the sixth, and the top's equivalence proof did not finish in its budget.
 
 SRAM clock pins join the register tree after the tree is built, because the
 tree builder otherwise clocks them early on a separate macro tree. Insertion
-delay is never raised at single sinks to buy setup. The ``ring_clk`` tree is
-small and local to the west end. The clock report (``make own-clock``) measures
+delay is never raised at single sinks to buy setup. The ``ring_clk`` tree gets
+its own trunk delay up to the mean of ``core_clk``, because the tester drives
+both clocks in step in scan shift and capture. The clock report (``make own-clock``) measures
 every figure of this section at SS and FF, and the figures of the coming layout
 are listed in runs/README.rst.
 

@@ -134,6 +134,28 @@ its count of placed cells.
      - 0
      - 55,411
      - 9,219
+   * - 009
+     - 62caeff
+     - slice, 138.5 x 178.2 um
+     - whole sign-off, SIGNOFF PASS
+     - +128.1
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 34,134
+     - 7,249
+   * - 009
+     - 8a36dbb
+     - top, 604 x 251.1 um
+     - whole sign-off, DRC pending; fails setup on one endpoint
+     - -1.5
+     - -1.5
+     - met
+     - 0
+     - 0
+     - 62,047
+     - 10,016
 
 Records
 =======
@@ -150,3 +172,10 @@ Records
 - `007 <007-slice-signed-off.rst>`_: both levels rebuilt; the slice signed off,
   the top's sign-off and the own checks on the routed pair. The excerpts of the
   sign-off reports are in ``reports/``.
+- `008 <008-bench-seeds-and-mutants.rst>`_: the random run over seeds 1 to 60,
+  the arbiter's wait check, the mesh out backpressure case and the mutant checks
+  of both levels.
+- `009 <009-outline-and-clock.rst>`_: the slice at 54% after the closing
+  stage's hold buffers were traced, the top on the 153,000 um2 outline with
+  its load ports in columns, gather entries under their slices, M7 straps and
+  the trunk delay, and the whole sign-off runs of both levels.
