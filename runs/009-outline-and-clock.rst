@@ -253,9 +253,9 @@ The top's DRC ran on the layout of try 14, whose grid is the one signed off:
 the deck found no marker of M7.W.2 or V6.S.1-2-3, whose pending rows it then
 failed as having nothing under them. Both rows are gone.
 
-The top's whole run on the layout of commit 8a36dbb, with ``--record``, failed
-one item and passed the rest that had ended when this was written; its DRC
-deck was still running::
+The top's whole run on the layout of commit 8a36dbb, with ``--record``, ended
+in **SIGNOFF FAIL psb_top** with 28 checks passed and one failed (excerpt
+``runs/reports/psb_top_009.txt``, figures in ``runs/signoff.csv``)::
 
   FAIL  slack        35 of 36 items passed
         fail setup/func/SS: -0.00152 ns (at least 0), u_gather.read_pointer[6]$_DFF_P_/QN
@@ -263,8 +263,11 @@ deck was still running::
   PASS  clocks       16 of 16 items passed
   PASS  electrical   13 of 13 items passed
   PASS  ir           2 of 2 items passed (VDD 1.44%, VSS 1.86%, at most 2.2%)
+  PASS  drc          3 of 3 items passed (no class beyond a stock block's)
+  PASS  goals        3 of 3 items passed (die area 151,664.4 um2)
   PASS  routing, lvs, crossings, equiv, rtl, structure, bench, coverage, gatesim,
-        mutants, power, parasitics, corners, sdc, constrained, exceptions
+        mutants, power (253.7 mW), parasitics, corners, sdc, constrained,
+        exceptions, levels
 
 The closing stage's fixes took the top's hold misses on ``mesh_out_ready``
 (-8.7 ps at FF before them) and the 20 unbuffered scan ports to passing. The

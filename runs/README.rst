@@ -148,10 +148,10 @@ its count of placed cells.
    * - 009
      - 8a36dbb
      - top, 604 x 251.1 um
-     - whole sign-off, DRC pending; fails setup on one endpoint
+     - whole sign-off, SIGNOFF FAIL on setup at one endpoint
      - -1.5
      - -1.5
-     - met
+     - +9.5
      - 0
      - 0
      - 62,047
