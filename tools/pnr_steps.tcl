@@ -31,10 +31,16 @@ proc route_further {report seconds} {
 
 # Repair setup and hold on the extracted wires, and slew and capacitance with the
 # given margins in percent; each round is routed and extracted again, and a round that
-# loses is undone
-proc repair_on_routed {setup_margin hold_margin design_margins extract_args seconds} {
+# loses is undone. With close_narrow, a round is routed for any gain, and a miss of a
+# few ps at the end is worked on by rerouting late nets that go round and by moving the
+# clocks of late registers.
+proc repair_on_routed {setup_margin hold_margin design_margins extract_args seconds {close_narrow 0}} {
   lassign $design_margins slew_margin cap_margin
+  set options {}
+  if {$close_narrow} {
+    lappend options -all_gains
+  }
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
-    -extract_args $extract_args -route_args [list -droute_time_limit $seconds]
+    -extract_args $extract_args -route_args [list -droute_time_limit $seconds] {*}$options
 }
