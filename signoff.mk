@@ -1,27 +1,43 @@
 # Sign-off of both levels from a clean checkout
 #
-# make signoff builds each level to GDS and its views, runs the sign-off command whole
-# on the slice and then on the top (one at a time, since each takes most of the memory),
-# and then the project's own checks and their self-tests. Every part runs whatever the
-# others gave; the target fails if any part failed. Reports stay in build/signoff/NAME/
-# and build/own/.
+# make signoff builds the slice to GDS and its views, then runs the sign-off command
+# whole on the slice while the top is built, then on the top, and then the project's
+# own checks and their self-tests. The two sign-off runs never overlap, since each takes
+# most of the memory. Every part runs whatever the others gave; the target fails if any
+# part failed. Reports stay in build/signoff/NAME/ and build/own/.
+#
+# SIGNOFF_FLAGS passes options to both sign-off runs: a release run is
+#   make signoff SIGNOFF_FLAGS="--release --record"
 
 SIGNOFF_WHOLE_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
-signoff-build: gds views-slice views-top bump-sources
+signoff-build-slice: $(SLICE_BUILD)/final/psb_slice.gds views-slice
 
-signoff-slice: signoff-build
-	$(SIGNOFF) run signoff/psb_slice.toml -j $(SIGNOFF_WHOLE_JOBS)
+signoff-build-top: signoff-build-slice $(TOP_BUILD)/final/psb_top.gds views-top bump-sources
 
-signoff-top: signoff-build
-	$(SIGNOFF) run signoff/psb_top.toml -j $(SIGNOFF_WHOLE_JOBS)
+signoff-build: signoff-build-slice signoff-build-top
 
-signoff: signoff-build
+signoff-slice: signoff-build-slice
+	$(SIGNOFF) run signoff/psb_slice.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top: signoff-build-top
+	$(SIGNOFF) run signoff/psb_top.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS)
+
+# The slice's run goes in the background from the sign-off command alone, so that no
+# second make reads the stamps that the top's build writes.
+signoff: signoff-build-slice
 	@failed=""; \
-	for part in signoff-slice signoff-top own-checks own-selftest; do \
+	mkdir -p $(BUILD)/signoff; \
+	echo "signoff: the slice's run started, log in $(BUILD)/signoff/psb_slice.log"; \
+	$(SIGNOFF) run signoff/psb_slice.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/psb_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory signoff-build-top || failed="$$failed signoff-build-top"; \
+	wait $$slice || failed="$$failed signoff-slice"; \
+	tail -40 $(BUILD)/signoff/psb_slice.log; \
+	for part in signoff-top own-checks own-selftest; do \
 	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: every part ran, and none failed"
 
-.PHONY: signoff signoff-build signoff-slice signoff-top
+.PHONY: signoff signoff-build signoff-build-slice signoff-build-top signoff-slice signoff-top

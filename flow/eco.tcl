@@ -48,8 +48,21 @@ remove_fillers
 if {[info exists eco_fixes] && $eco_fixes} {
   source flow/eco_fix.tcl
 }
+if {![info exists eco_close_narrow]} {
+  set eco_close_narrow 0
+}
 repair_on_routed $eco_setup_margin $eco_hold_margin [list $repair_slew_margin $repair_cap_margin] $extract_args \
-  $route_closure_seconds
+  $route_closure_seconds $eco_close_narrow
+# Clock fixes where the level asks for them, each pass followed by a repair
+if {![info exists eco_clock_passes]} {
+  set eco_clock_passes 0
+}
+for {set pass 1} {$pass <= $eco_clock_passes} {incr pass} {
+  puts "eco: clock fixes, pass $pass"
+  source flow/eco_clock.tcl
+  repair_on_routed $eco_setup_margin $eco_hold_margin [list $repair_slew_margin $repair_cap_margin] $extract_args \
+    $route_closure_seconds $eco_close_narrow
+}
 filler_placement $fill_cells
 global_connect
 check_placement

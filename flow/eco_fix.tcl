@@ -3,41 +3,13 @@
 # Sourced by the closing stage with the fillers out. Each fix edits cells, then the
 # touched nets are routed again incrementally, so that the database stays routed.
 
+source flow/eco_common.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row [expr {round($row_height * $dbu)}]
 set touched {}
 set resized {}
 
-# Net of a new cell between a driver's net and some of its load pins
-proc insert_before {block master_name name loads} {
-  set first [lindex $loads 0]
-  set net [$first getNet]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set new_net [odb::dbNet_create $block ${name}_net]
-  foreach load $loads {
-    $load disconnect
-    $load connect $new_net
-  }
-  [$cell findITerm A] connect $net
-  [$cell findITerm Y] connect $new_net
-  lassign [[$first getInst] getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  return [list $cell $net $new_net]
-}
-
-# Time the routed wires as sign-off does: the port budgets count from the mean clock
-# arrival, which the constraints take when they are read, so they are read again once
-# the wires are extracted.
-proc time_routed_wires {} {
-  global extract_args build_dir
-  extract_parasitics {*}$extract_args
-  write_spef $build_dir/eco_fix.spef
-  read_spef $build_dir/eco_fix.spef
-  file delete $build_dir/eco_fix.spef
-  read_timing_setup
-}
 time_routed_wires
 
 global_route -start_incremental
@@ -142,25 +114,4 @@ if {[info exists eco_upsize_launch] && $eco_upsize_launch} {
   puts "eco: $added launching flops of setup misses given a stronger drive"
 }
 
-# Legalize the new and resized cells alone, and route the touched nets again
-# The cells that stand are locked, so that only the new and resized ones move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]] && [$inst getName] ni $resized} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach net [lsort -unique $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-global_connect
-detailed_route -droute_end_iter 64 -verbose 1
+route_touched $block $touched $resized

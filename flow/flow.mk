@@ -77,7 +77,7 @@ $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/$(1).cfg.t
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
 	$$(call run_step,$(1),route,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/route.tcl)
 
-$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/eco_fix.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/eco_common.tcl flow/eco_fix.tcl flow/eco_clock.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(BLOCK_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 # Further routing where violations remain, and timing repair on the extracted wires

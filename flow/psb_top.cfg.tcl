@@ -267,3 +267,25 @@ set eco_buffer_block_ports 1
 set eco_input_hold_margin 8
 set eco_hold_cell HB4xp67_ASAP7_75t_L
 set eco_upsize_launch 1
+# Repair on the routed top aims at 20 ps of setup, and its rounds go on for small gains:
+# at 10 ps and with the usual rounds they ended 2.8 ps short of setup, the read pointers
+# of the gather into its output registers the worst.
+set eco_setup_margin 20
+set eco_close_narrow 1
+# Clock fixes on the repaired top (flow/eco_clock.tcl), in two passes: a register that
+# launches into a path within the setup margin moves to an earlier leaf of its own
+# clock source within 30 um, and a leaf whose registers capture such paths gets buffers
+# in front of it towards the mean arrival, both as far as the registers' other paths
+# allow. Two read pointers of the gather stood on the latest leaves of the tree, beside
+# descriptor SRAM 2, and their capturing registers behind the gather's output gate on
+# early ones. The second pass takes the registers that the first pass's repair left as
+# the worst: in the first, a read pointer's input path had no room yet.
+set eco_clock_passes 2
+set eco_earlier_clock_leaf 1
+set eco_clock_leaf_radius 30
+set eco_clock_leaf_sinks_max 30
+set eco_clock_leaf_gain 10
+set eco_later_clock_leaf 1
+set eco_clock_raise_buffer BUFx4_ASAP7_75t_L
+set eco_clock_raise_step 12.0
+set eco_clock_raise_buffers_max 3
