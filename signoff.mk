@@ -7,7 +7,9 @@
 # part failed. Reports stay in build/signoff/NAME/ and build/own/.
 #
 # SIGNOFF_FLAGS passes options to both sign-off runs: a release run is
-#   make signoff SIGNOFF_FLAGS="--release --record"
+#   make signoff SIGNOFF_FLAGS=--release
+# A release run compares its figures with runs/signoff.csv, so the figures are
+# written there by a run of their own (--record) before it.
 
 SIGNOFF_WHOLE_JOBS ?= 4
 SIGNOFF_FLAGS ?=

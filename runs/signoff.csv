@@ -5,25 +5,25 @@ psb_slice,bench_newline_gbps,20.853
 psb_slice,bench_push_gbps,28.803
 psb_slice,bench_window_end_ns,5970.5
 psb_slice,bench_window_start_ns,2637.5
-psb_slice,cell_area_um2,7309.32
-psb_slice,core_area_um2,23961.1
-psb_slice,die_area_um2,24306.8
+psb_slice,cell_area_um2,7249.04
+psb_slice,core_area_um2,24332
+psb_slice,die_area_um2,24680.7
 psb_slice,excepted_endpoints,0
 psb_slice,exceptions,2
-psb_slice,hold_slack_ns,0.01526
+psb_slice,hold_slack_ns,0.013074
 psb_slice,period_ns,1.111
-psb_slice,power_mw,51.2416
-psb_slice,setup_slack_ns,0.116504
+psb_slice,power_mw,52.2098
+psb_slice,setup_slack_ns,0.12809
 psb_slice,synth_cells,34143
 psb_slice,timed_endpoints,57157
-psb_slice,wire_length_um,481241
+psb_slice,wire_length_um,485301
 psb_top,bench_load_hit_cycles,5
 psb_top,bench_mesh_out_pct,50
 psb_top,bench_newline_gbps,20.853
 psb_top,bench_push_gbps,28.803
 psb_top,bench_window_end_ns,5970.5
 psb_top,bench_window_start_ns,2637.5
-psb_top,cell_area_um2,10016.1
+psb_top,cell_area_um2,10018.3
 psb_top,core_area_um2,150740
 psb_top,die_area_um2,151664
 psb_top,excepted_endpoints,960
@@ -32,7 +32,7 @@ psb_top,hold_slack_ns,0.009471
 psb_top,max_delays_ns,8
 psb_top,period_ns,1.111
 psb_top,power_mw,253.689
-psb_top,setup_slack_ns,-0.00152
+psb_top,setup_slack_ns,0.011583
 psb_top,synth_cells,36771
 psb_top,timed_endpoints,77618
-psb_top,wire_length_um,1.26689e+06
+psb_top,wire_length_um,1.26751e+06
