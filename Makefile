@@ -7,6 +7,7 @@ BUILD ?= build
 # tool bindings, then each area's targets
 include $(sort $(wildcard tools/*.mk))
 include tb/tb.mk
+include tests/formal/formal.mk
 include model/model.mk
 include flow/flow.mk
 include scripts/own.mk
