@@ -115,6 +115,14 @@ if {$sdc_mode eq "func"} {
 }
 set_input_delay {*}$core_outside -max $test_budget $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
+# The layout stages that the level's settings name (flow/open.tcl) take scan_en later
+# by layout_scan_en_margin, in ps. The cluster's clock comes about 60 ps after the
+# block's mean arrival at SS, so scan_en reaches the slices' scan enables that much
+# later against it, on the block's longest input route, to the outer slices. Sign-off,
+# synthesis, the final report and the views read the budget above.
+if {$sdc_mode eq "func" && [info exists ::layout_scan_en_margin]} {
+  set_input_delay {*}$core_outside -max [expr {$test_budget + $::layout_scan_en_margin}] [get_ports scan_en]
+}
 set_output_delay {*}$core_outside -max $test_budget $test_outputs
 set_output_delay {*}$core_outside -min 0 $test_outputs
 

@@ -60,7 +60,14 @@ proc read_physical_views {} {
 
 # Constraints and wire values, read again after each checkpoint
 proc read_timing_setup {} {
-  global design rc_script dont_use_cells
+  global design rc_script dont_use_cells stage scan_en_margin scan_en_margin_stages
+  # The stages that the level's settings name read scan_en later by its scan_en_margin
+  # (see the constraints); the final report and the views read the constraints alone.
+  if {[info exists scan_en_margin] && $stage in $scan_en_margin_stages} {
+    set ::layout_scan_en_margin $scan_en_margin
+  } else {
+    unset -nocomplain ::layout_scan_en_margin
+  }
   read_sdc constraints/$design.sdc
   source $rc_script
   set_dont_use $dont_use_cells

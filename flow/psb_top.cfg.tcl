@@ -246,6 +246,16 @@ set clock_trunk_buffers_max 40
 set clock_trunk_followers {ring_clk}
 set hold_margin 10
 
+# scan_en against the cluster's clock
+# The closing stage reads scan_en 60 ps later than its budget: the cluster's clock comes
+# 58.6 ps after the block's mean arrival at SS (runs/010), and the flat timing against
+# it missed by 4.7 ps on the route to slice 3's scan enables, where the repair had left
+# the path at its budget against the mean with about 54 ps to spare. Read in every
+# repair stage from placement on, the margin moved the gather's read pointers at
+# placement, and the top then missed setup by 43.3 ps (runs/012).
+set scan_en_margin 60
+set scan_en_margin_stages {eco}
+
 # Routing
 # Global routing leaves a fifth of M2 and M3 to pin access, and a tenth of the upper
 # layers, which carry the buses along the south strip: with a quarter and 0.15 the
