@@ -190,10 +190,11 @@ passing covers its row only at those sizes.
        between ``core_clk`` and the root takes the rest. Every sink stands
        between 500 and 600 ps at SS, the port registers between 550 and 600 ps.
      - the clock report at SS and FF with its windows, and the flat timing
-       against the mean and the cluster's clock in both modes, runs/009: every
-       sink 508.1 to 580.0 ps, skew 71.9 ps, the ports against the cluster's
-       clock met but for ``scan_en`` into slice 3 (-5.7 ps); the port
-       registers below 550 ps and the late arrival of 619.8 ps stay open
+       against the mean and the cluster's clock in both modes, runs/012: every
+       sink 508.1 to 579.5 ps, skew 71.4 ps, the ports against the cluster's
+       clock met at SS and FF (input setup +5.4 ps at SS; ``scan_en`` into
+       slice 3 missed by 4.7 ps in runs/010); the port registers below 550 ps
+       and the late arrival of 619.3 ps stay open
    * - N2
      - high
      - At about 54 um the south strip overflowed in global routing where every

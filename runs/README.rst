@@ -156,6 +156,72 @@ its count of placed cells.
      - 0
      - 62,047
      - 10,016
+   * - 010
+     - 0f9a6f1
+     - slice, release run
+     - whole sign-off with ``--release``, SIGNOFF PASS
+     - +128.1
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 34,134
+     - 7,249
+   * - 010
+     - 0f9a6f1
+     - top, release run
+     - whole sign-off with ``--release``, SIGNOFF PASS
+     - +11.6
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 62,063
+     - 10,018
+   * - 012
+     - 0f9a6f1 and a change
+     - top, try 1
+     - final report; scan_en 60 ps later from placement on
+     - -43.3
+     - -3,422.0
+     - +10.1
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 012
+     - 0f9a6f1 and a change
+     - top, try 2
+     - sign-off slack; scan_en 60 ps later in the closing stage
+     - +11.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - not read
+     - not read
+   * - 012
+     - 9bb1127
+     - slice, release run
+     - whole sign-off with ``--release``, SIGNOFF PASS
+     - +128.1
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 34,134
+     - 7,249
+   * - 012
+     - 9bb1127
+     - top, release run
+     - whole sign-off with ``--release``, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 62,068
+     - 10,022
 
 Records
 =======
@@ -179,3 +245,11 @@ Records
   stage's hold buffers were traced, the top on the 153,000 um2 outline with
   its load ports in columns, gather entries under their slices, M7 straps and
   the trunk delay, and the whole sign-off runs of both levels.
+- `010 <010-clock-fixes-and-release.rst>`_: the top's clock fixes in the
+  closing stage that closed its last setup miss, the record, and the release
+  run of both levels from a clean checkout.
+- `011 <011-mutant-proofs.rst>`_: formal proofs that top mutant 7, and slice
+  mutant 22 for resets of two cycles or more, are equivalent to the RTL.
+- `012 <012-scan-en-against-the-cluster-clock.rst>`_: the closing stage of the
+  top reads ``scan_en`` 60 ps later, which closes the flat timing against the
+  cluster's clock, and the release run of that layout.
