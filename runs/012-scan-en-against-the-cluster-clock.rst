@@ -137,6 +137,21 @@ The hand-off views of the same build (``make handoff`` in that checkout) have
 their manifests in ``runs/reports/handoff_psb_slice_012.txt`` and
 ``handoff_psb_top_012.txt``. Release 1.0 is this commit, 9bb1127.
 
+The record
+==========
+
+The release run compared its figures with the record written on the layout of
+commit 515cab3 (runs/010), and each lay within 2%. After it, in the same
+checkout, ``signoff run signoff/psb_top.toml --record --only
+slack,size,placement,routing,power,goals,exceptions,constrained -j 4`` wrote the
+release layout's 13 figures of those checks into ``runs/signoff.csv``: setup
++11.767 ps against +11.583 ps, cell area 10,022 um2 against 10,018.3 um2, wire
+length 1.26727e6 um against 1.26751e6 um, and power 253.693 mW against the
+253.689 mW of runs/009, counted with the slices this time, since the slice's
+whole run stood beside it. That run ends in SIGNOFF FAIL on ``goals``, whose
+bench figures only a run with the bench measures; the other seven checks
+passed. The slice's row is unchanged, as its layout is.
+
 Left
 ====
 
