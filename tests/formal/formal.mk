@@ -42,7 +42,14 @@ formal-arbiter-m22:
 	@python3 tests/formal/make_arbiter_mutant.py rtl/slice/psb_sram_arbiter.sv $(FORMAL_DIR)/arbiter_m22/src/psb_sram_arbiter_m22.sv
 	$(call formal_run,arbiter_m22)
 
-formal: formal-killed-ways formal-load-pipe-m7 formal-arbiter-m22
+# the lookup control's examine (slice survivor 1)
+formal-lookup-control-m1:
+	@grep -qxF '  assign examine = !decision_active && head_valid && context_ready[head_context] && !context_stale[head_context];' rtl/slice/psb_lookup_control.sv \
+	  || { echo "formal lookup_control_m1: examine in rtl/slice/psb_lookup_control.sv is not the line the harness mutates"; exit 1; }
+	$(call formal_setup,lookup_control_m1,rtl/psb_pkg.sv rtl/slice/psb_slice_ingress.sv rtl/slice/psb_sram_arbiter.sv rtl/slice/psb_lookup_control.sv tests/formal/psb_lookup_context_check.sv)
+	$(call formal_run,lookup_control_m1)
+
+formal: formal-killed-ways formal-load-pipe-m7 formal-arbiter-m22 formal-lookup-control-m1
 	@echo "formal: every proof passed"
 
-.PHONY: formal formal-killed-ways formal-load-pipe-m7 formal-arbiter-m22
+.PHONY: formal formal-killed-ways formal-load-pipe-m7 formal-arbiter-m22 formal-lookup-control-m1
