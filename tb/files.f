@@ -32,4 +32,5 @@ rtl/top/psb_top.sv
 tb/psb_rng.sv
 tb/psb_ref_model.sv
 tb/psb_arbiter_wait_check.sv
+tb/psb_fifo_check.sv
 tb/psb_tb.sv
