@@ -10,8 +10,8 @@ TB_RUNS = test=workload test=evict test=resets test=collide_a test=collide_b tes
           test=random,seed=1 test=random,seed=2 test=random,seed=3
 
 # A run passes when the simulator exits 0, no line says BENCH FAIL and the last BENCH line
-# says BENCH PASS. The arbiter's wait check in tb/ reports by $error, which only the exit
-# status shows.
+# says BENCH PASS. The arbiter's wait check and the FIFO check in tb/ report by $error, which
+# only the exit status shows.
 TB_VERDICT = test $$status -eq 0 && ! grep -q '^BENCH FAIL' $$log && \
              grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | grep -q 'BENCH PASS'
 
