@@ -75,4 +75,30 @@ sim-seeds:
 	if [ -n "$$failed" ]; then echo "sim-seeds: failed seeds:$$failed of $$total"; exit 1; fi; \
 	echo "sim-seeds: all $$total seeds passed"
 
-.PHONY: sim sim-verilator sim-seeds
+# The FIFO check against top survivor 15, on the RTL and on a copy with the mutant
+FIFO_MUTANT_RUN = test=regs
+FIFO_MUTANT_DIR = $(TB_BUILD)/fifo_mutant
+
+sim-fifo-mutant:
+	@mkdir -p $(FIFO_MUTANT_DIR)
+	@python3 tests/mutants/make_fifo_sync_mutant.py rtl/top/psb_bisync_fifo.sv $(FIFO_MUTANT_DIR)/psb_bisync_fifo.sv
+	@sed 's#^rtl/top/psb_bisync_fifo.sv$$#$(FIFO_MUTANT_DIR)/psb_bisync_fifo.sv#' $(TB_FILES) > $(FIFO_MUTANT_DIR)/files.f
+	@grep -q '^$(FIFO_MUTANT_DIR)/psb_bisync_fifo.sv$$' $(FIFO_MUTANT_DIR)/files.f || \
+	  { echo "sim-fifo-mutant: $(TB_FILES) does not list rtl/top/psb_bisync_fifo.sv"; exit 1; }
+	@args="+$$(echo $(FIFO_MUTANT_RUN) | sed 's/,/ +/g')"; \
+	log=$(FIFO_MUTANT_DIR)/clean.log; \
+	$(SIM_RUN) $(SIM_FILES) $(TB_FILES) $(SIM_TOP) $(TB_TOP) $(SIM_SEED) 1 $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	status=$$?; \
+	if $(TB_VERDICT) && grep -q 'u_request_fifo.u_fifo_check: .* 0 errors' $$log; then \
+	  echo "sim-fifo-mutant: $(FIFO_MUTANT_RUN) on the RTL: pass"; \
+	else echo "sim-fifo-mutant: $(FIFO_MUTANT_RUN) on the RTL: FAIL (log $$log)"; exit 1; fi; \
+	log=$(FIFO_MUTANT_DIR)/mutant.log; \
+	$(SIM_RUN) $(SIM_FILES) $(FIFO_MUTANT_DIR)/files.f $(SIM_TOP) $(TB_TOP) $(SIM_SEED) 1 $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	status=$$?; \
+	if $(TB_VERDICT); then echo "sim-fifo-mutant: $(FIFO_MUTANT_RUN) on the mutant: pass, so the check misses it (log $$log)"; exit 1; fi; \
+	if ! grep -q 'u_request_fifo.u_fifo_check: writer refused' $$log; then \
+	  echo "sim-fifo-mutant: $(FIFO_MUTANT_RUN) on the mutant failed, but not by the FIFO check (log $$log)"; exit 1; fi; \
+	echo "sim-fifo-mutant: $(FIFO_MUTANT_RUN) on the mutant: FAIL, as it must"; \
+	grep -m 1 'u_request_fifo.u_fifo_check: writer refused' $$log
+
+.PHONY: sim sim-verilator sim-seeds sim-fifo-mutant
