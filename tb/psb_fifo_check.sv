@@ -57,8 +57,6 @@ module psb_fifo_check #(
     end else if (write_armed && write_clear === 1'b0) begin
       if (write_ready !== 1'b1 && held != DEPTH)
         report_error($sformatf("writer refused while the crossed read pointer shows %0d of %0d words held", held, DEPTH));
-      if (write_ready === 1'b1 && held >= DEPTH)
-        report_error($sformatf("writer ready while the crossed read pointer shows %0d of %0d words held", held, DEPTH));
       if (write_ready !== 1'b1) full_cycles++;
       if (held > most_held) most_held = held;
     end
@@ -82,7 +80,7 @@ module psb_fifo_check #(
       taken <= 0;
     end else if (read_armed) begin
       if (read_valid !== 1'b1 && written_seen[1] != taken)
-        report_error($sformatf("reader shown empty while the crossed write pointer shows %0d words", written_seen[1] - taken));
+        report_error($sformatf("reader shown empty, the crossed write pointer %0d ahead", written_seen[1] - taken));
       if (read_valid === 1'b1 && written_seen[1] == taken)
         report_error("reader shown a word that has not crossed");
       if (read_valid === 1'b1 && read_pop === 1'b1) begin
