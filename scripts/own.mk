@@ -159,7 +159,7 @@ own-selftest: $(OWN_CELL_MODELS)
 	    -e 's/^set channel_width_max_um .*/set channel_width_max_um 5.0/' \
 	    -e 's/^set partition_utilization_pct .*/set partition_utilization_pct 40.0/' scripts/targets.tcl > $(OWN_BAD)/targets.tcl; \
 	sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(OWN_SLICE_NETLIST) > $(OWN_BAD)/broken_chain.v; \
-	{ cat scripts/targets.tcl; echo 'set port_register_window_ps {600.0 550.0}'; } > $(OWN_BAD)/window_targets.tcl; \
+	{ cat scripts/targets.tcl; echo 'set port_register_window_ps {600.0 550.0}'; echo 'set flat_insertion_max_ps 500.0'; } > $(OWN_BAD)/window_targets.tcl; \
 	for pair in "$(OWN_BAD)/stated.cfg.tcl flow/psb_slice.cfg.tcl" "$(OWN_BAD)/period.sdc constraints/psb_top.sdc" \
 	            "$(OWN_BAD)/targets.tcl scripts/targets.tcl" "$(OWN_BAD)/broken_chain.v $(OWN_SLICE_NETLIST)"; do \
 	  if cmp -s $$pair; then echo "own-selftest: the edit of $${pair#* } changed nothing"; exit 1; fi; \
@@ -170,6 +170,9 @@ own-selftest: $(OWN_CELL_MODELS)
 	  REPORT=$(OWN_BAD)/clock_report.txt $(PNR) scripts/clock_report.tcl || failed=1; \
 	own_fails clock_window '^FAIL window:port_registers' env $(OWN_INPUTS) LEVEL=psb_top CORNERS=SS TARGETS=$(OWN_BAD)/window_targets.tcl \
 	  REPORT=$(OWN_BAD)/clock_report.txt $(PNR) scripts/clock_report.tcl || failed=1; \
+	if ! grep -q '^FAIL flat:insertion/SS' $(OWN_BAD)/clock_report.txt; then \
+	  echo "selftest_clock_insertion: the cap on flat insertion passed at 500 ps, and must fail"; failed=1; \
+	else echo "selftest_clock_insertion: failed as it must: $$(grep -m 1 '^FAIL flat:insertion/SS' $(OWN_BAD)/clock_report.txt)"; fi; \
 	own_fails flat_period '^FAIL setup/func/SS' env $(OWN_INPUTS) MODE=func CORNER=SS SDC=$(OWN_BAD)/period.sdc \
 	  OUT_DIR=$(OWN_BAD)/flat $(PNR) scripts/flat_timing.tcl || failed=1; \
 	own_fails flat_missing '^FAIL flat_timing: cannot run' env $(OWN_INPUTS) MODE=func CORNER=FF \
