@@ -9,7 +9,13 @@
 set stage eco
 set corners {SS TT FF}
 source flow/open.tcl
-read_db $build_dir/route.odb
+# The routed database, with the clock moved to the cluster's windows where the level
+# asks for it (flow/clock_window.tcl)
+if {[info exists clock_window] && $clock_window} {
+  read_db $build_dir/window.odb
+} else {
+  read_db $build_dir/route.odb
+}
 tool_settings
 source $::env(PNR_STEPS)
 set ::clock_tree_built 1

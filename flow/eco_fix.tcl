@@ -67,7 +67,14 @@ if {[info exists eco_input_hold_margin]} {
   if {![info exists eco_input_hold_setup_room]} {
     set eco_input_hold_setup_room 80
   }
-  unset_dont_use [get_lib_cells */$eco_hold_cell]
+  # Hold cells with the delay each adds at FF, smallest first, unless the level names
+  # one cell
+  if {![info exists eco_hold_cells]} {
+    set eco_hold_cells [list [list $eco_hold_cell 0.0]]
+  }
+  foreach entry $eco_hold_cells {
+    unset_dont_use [get_lib_cells */[lindex $entry 0]]
+  }
   set added 0
   set paths [find_timing_paths -from [all_inputs] -path_delay min -slack_max $eco_input_hold_margin \
     -group_path_count 200 -endpoint_path_count 1]
@@ -82,7 +89,17 @@ if {[info exists eco_input_hold_margin]} {
       incr skipped
       continue
     }
-    lassign [insert_before $block $eco_hold_cell "eco_hold_$added" [list $iterm]] cell net new_net
+    # Take the smallest cell that covers what the path lacks of the margin
+    set lacking [expr {$eco_input_hold_margin - [get_property $path slack]}]
+    set hold_cell [lindex $eco_hold_cells end 0]
+    foreach entry $eco_hold_cells {
+      lassign $entry name delay
+      if {$delay >= $lacking} {
+        set hold_cell $name
+        break
+      }
+    }
+    lassign [insert_before $block $hold_cell "eco_hold_$added" [list $iterm]] cell net new_net
     $cell setDoNotTouch 1
     lappend touched $net $new_net
     incr added

@@ -77,7 +77,7 @@ $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/$(1).cfg.t
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
 	$$(call run_step,$(1),route,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/route.tcl)
 
-$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/eco_common.tcl flow/eco_fix.tcl flow/eco_clock.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/eco.inputs: $(ECO_START_$(1)) flow/eco.tcl flow/eco_common.tcl flow/eco_fix.tcl flow/eco_clock.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(BLOCK_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 # Further routing where violations remain, and timing repair on the extracted wires
@@ -107,6 +107,16 @@ $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/abstract
 	$$(call run_step,$(1),abstract_FF,CORNER=FF DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/abstract.tcl)
 
 endef
+
+# Clock windows on the routed top, ahead of its closing stage
+ECO_START_psb_slice := $(SLICE_BUILD)/route.odb
+ECO_START_psb_top := $(TOP_BUILD)/window.odb
+
+$(TOP_BUILD)/window.inputs: $(TOP_BUILD)/route.odb flow/clock_window.tcl flow/eco_common.tcl flow/psb_top.cfg.tcl constraints/psb_top.sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(SLICE_VIEWS) FORCE
+	$(stamp_inputs)
+
+$(TOP_BUILD)/window.odb: $(TOP_BUILD)/window.inputs
+	$(call run_step,psb_top,window,DESIGN=psb_top BUILD_DIR=$(TOP_BUILD) $(PNR) flow/clock_window.tcl)
 
 # GDS merge in KLayout, with the kit's layer map and cell layouts
 # The top takes the slice's GDS for each of its four copies.

@@ -256,6 +256,35 @@ set hold_margin 10
 set scan_en_margin 60
 set scan_en_margin_stages {eco}
 
+# Clock windows on the routed top (flow/clock_window.tcl)
+# The cluster's windows at SS, by mean arrival: every sink between 500 and 600 ps, the
+# port registers between 550 and 600 ps. The routed tree of runs/012 stood at a mean of
+# 541.4 ps, its latest sink at 579.5 ps and 1,970 of the 2,204 port registers under
+# 550 ps. A trunk buffer, about 15.5 ps at the tree stage, goes in where the latest sink
+# leaves room for it.
+set clock_window 1
+set clock_window_sinks {500.0 600.0}
+set clock_window_port_registers {550.0 600.0}
+set clock_window_guard 4.0
+set clock_window_trunk_aim 16.0
+set clock_window_trunk_buffer BUFx6f_ASAP7_75t_L
+# The placed slice's port registers stand from 184.7 ps behind its clock pin as the
+# top's own timing gives the pin, and its latest sink 219.5 ps behind it (the flat clock
+# report of runs/012, which puts the pin 4.5 ps earlier, on the slice's side of its
+# wire). That leaves each slice's pin a window about 7 ps wide inside the guards. The
+# sizes of the buffer that drives the pin run from the fastest to the slowest with the
+# pin's load, 1 to 6 ps apart.
+set clock_window_slice_port_offset 184.7
+set clock_window_slice_latest_offset 219.5
+set clock_window_slice_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_window_slice_rounds 5
+# The top's own port registers are measured as the clock report measures them, so
+# their floor keeps a smaller guard.
+set clock_window_port_guard 1.5
+set clock_window_leaf_buffer BUFx4_ASAP7_75t_L
+set clock_window_leaf_step 12.0
+set clock_window_leaf_rounds 3
+
 # Routing
 # Global routing leaves a fifth of M2 and M3 to pin access, and a tenth of the upper
 # layers, which carry the buses along the south strip: with a quarter and 0.15 the
@@ -275,12 +304,26 @@ set route_threads 8
 set eco_fixes 1
 set eco_buffer_block_ports 1
 set eco_input_hold_margin 8
-set eco_hold_cell HB4xp67_ASAP7_75t_L
+# Each input path gets the smallest hold cell that covers what it lacks of the margin,
+# by the cell's delay at FF with the early derate (the kit's Liberty at 0.72 fF and a
+# 20 ps slew). With HB4xp67 on every path, the 193 paths that the clock windows brought
+# within the margin took the top's hold buffers from 9.81% to 10.14% of its cell area.
+set eco_hold_cells {
+  {HB1xp67_ASAP7_75t_L 14.3}
+  {HB2xp67_ASAP7_75t_L 21.8}
+  {HB3xp67_ASAP7_75t_L 29.1}
+  {HB4xp67_ASAP7_75t_L 37.3}
+}
 set eco_upsize_launch 1
 # Repair on the routed top aims at 20 ps of setup, and its rounds go on for small gains:
 # at 10 ps and with the usual rounds they ended 2.8 ps short of setup, the read pointers
 # of the gather into its output registers the worst.
 set eco_setup_margin 20
+# Repair on the routed top keeps 8 ps of hold, as the slice's does. With the port
+# registers at the window's floor, the input paths into them hold about 7 ps less at FF
+# against budgets that count from the mean, and with 10 ps kept the top's hold buffers
+# came to 10.01% of its cell area; sign-off read 7.1 ps of hold at FF on that layout.
+set eco_hold_margin 8
 set eco_close_narrow 1
 # Clock fixes on the repaired top (flow/eco_clock.tcl), in two passes: a register that
 # launches into a path within the setup margin moves to an earlier leaf of its own
