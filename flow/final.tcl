@@ -43,6 +43,12 @@ extract_parasitics -ext_model_file $extraction_rules {*}$extraction_options
 write_spef $final_dir/$design.spef
 read_spef $final_dir/$design.spef
 
+# Read the constraints again on the extracted wires
+# The port budgets count from the register nearest the mean arrival, which the
+# constraints pick when they are read: picked before extraction, the top's report at FF
+# read input hold 9.7 ps worse than the closing stage had left it.
+read_timing_setup
+
 # Timing at each corner
 set timing_report $build_dir/reports/final_timing.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
