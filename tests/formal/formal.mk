@@ -49,7 +49,18 @@ formal-lookup-control-m1:
 	$(call formal_setup,lookup_control_m1,rtl/psb_pkg.sv rtl/slice/psb_slice_ingress.sv rtl/slice/psb_sram_arbiter.sv rtl/slice/psb_lookup_control.sv tests/formal/psb_lookup_context_check.sv)
 	$(call formal_run,lookup_control_m1)
 
+# Bounded check of the victim match branch (slice survivor 108), not a proof, so it
+# stays out of formal. Its tasks are claim, invariants and bad, and together they take
+# about twenty minutes.
+formal-bounded-lookup-m108:
+	$(call formal_setup,lookup_m108_bounded,rtl/psb_pkg.sv rtl/lib/psb_clock_gate.sv rtl/lib/psb_sram_64x28.sv rtl/lib/psb_sram_256x128.sv rtl/slice/psb_line_buffer.sv rtl/slice/psb_data_array.sv rtl/slice/psb_load_pipe.sv rtl/slice/psb_lookup_control.sv rtl/slice/psb_pending_table.sv rtl/slice/psb_slice.sv rtl/slice/psb_slice_egress.sv rtl/slice/psb_slice_ingress.sv rtl/slice/psb_sram_arbiter.sv rtl/slice/psb_tag_array.sv rtl/slice/psb_write_queue.sv tests/formal/psb_tag_sram_watched.sv tests/formal/psb_data_sram_open.sv tests/formal/psb_clock_gate_open.sv tests/formal/psb_lookup_m108_check.sv)
+	@cd $(FORMAL_DIR)/lookup_m108_bounded && if timeout 3600 $(SBY) -f lookup_m108_bounded.sby > sby.log 2>&1; then \
+	  grep -E "DONE" sby.log; echo "formal lookup_m108_bounded: no failing trace within the depths (not a proof), and the bad claim failed"; \
+	else \
+	  tail -20 sby.log; echo "formal lookup_m108_bounded: failed (log in $(FORMAL_DIR)/lookup_m108_bounded/sby.log)"; exit 1; \
+	fi
+
 formal: formal-killed-ways formal-load-pipe-m7 formal-arbiter-m22 formal-lookup-control-m1
 	@echo "formal: every proof passed"
 
-.PHONY: formal formal-killed-ways formal-load-pipe-m7 formal-arbiter-m22 formal-lookup-control-m1
+.PHONY: formal formal-killed-ways formal-load-pipe-m7 formal-arbiter-m22 formal-lookup-control-m1 formal-bounded-lookup-m108
