@@ -187,14 +187,17 @@ passing covers its row only at those sizes.
        put it past 600 ps.
      - The spread is narrowed before the trunk is lengthened: early leaves are
        raised to the median, high-slew leaves get stronger cells, and the trunk
-       between ``core_clk`` and the root takes the rest. Every sink stands
-       between 500 and 600 ps at SS, the port registers between 550 and 600 ps.
-     - the clock report at SS and FF with its windows, and the flat timing
-       against the mean and the cluster's clock in both modes, runs/012: every
-       sink 508.1 to 579.5 ps, skew 71.4 ps, the ports against the cluster's
-       clock met at SS and FF (input setup +5.4 ps at SS; ``scan_en`` into
-       slice 3 missed by 4.7 ps in runs/010); the port registers below 550 ps
-       and the late arrival of 619.3 ps stay open
+       between ``core_clk`` and the root takes the rest. After routing, one
+       more trunk buffer, each slice's clock pin driver sized into its window
+       and the port registers' leaves raised to 550 ps bring the routed top
+       into the windows. Every sink stands between 500 and 600 ps at SS, the
+       port registers between 550 and 600 ps.
+     - the clock report at SS and FF with its windows, the flat timing against
+       the mean and the cluster's clock in both modes, and the hold-buffer
+       share, runs/013: every sink 523.7 to 596.4 ps, port registers 552.8 to
+       595.1 ps, skew 72.7 ps, the ports against the cluster's clock met at SS
+       and FF (input setup +20.2 ps at SS), hold buffers 9.97% of the top's
+       cell area
    * - N2
      - high
      - At about 54 um the south strip overflowed in global routing where every

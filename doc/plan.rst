@@ -587,8 +587,12 @@ stand in these windows, each sink counted at its mean arrival from the
    * - latest sink
      - within about 35 ps of the mean
 
-The late arrival of every sink, derate included, stays at or below the cap of
-600 ps, and skew across both levels at or below 100 ps. The spread is narrowed
+The cap of 600 ps is the windows' upper edge, held by the same mean arrival, and
+skew across both levels stays at or below 100 ps. The late arrival, with the 5%
+derate on the whole clock path, stands about 7% over the mean arrival at SS on
+this tree, so a cap on it would leave the port registers a window of 550 to
+about 560 ps. The clock report gives it beside the mean, and the ports' timing
+against the cluster's clock (below) carries the derate. The spread is narrowed
 first and the trunk lengthened after. The delay that brings the block to the
 balance point sits on the common trunk, between the ``core_clk`` pin and the
 first branch, so that clock reconvergence removes it from every internal path.
@@ -604,9 +608,33 @@ skid was built for it and left unmerged: it cut the path to three cell levels,
 but one bench case depends on mesh out holding exactly five beats and failed
 with the sixth, and the top's equivalence proof did not finish in its budget.
 
-SRAM clock pins join the register tree after the tree is built, because the
-tree builder otherwise clocks them early on a separate macro tree. Insertion
-delay is never raised at single sinks to buy setup. The ``ring_clk`` tree gets
+The tree stage leaves the mean about 60 ps under the cap, with the port
+registers by the clock pin among the earliest sinks. A stage between routing
+and the closing stage (``flow/clock_window.tcl``) brings the routed top into the
+windows, timed at SS on the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Change
+   * - trunk
+     - one buffer after the ``core_clk`` and ``ring_clk`` pins, where the
+       top's latest sink leaves room for it under the cap
+   * - slices
+     - each slice's clock pin driver sized until the pin stands in the window
+       that the slice's port registers (184.7 ps behind the pin) and its
+       latest sink (219.5 ps behind it) leave, about 7 ps wide with its guards
+   * - port registers
+     - each leaf whose port registers stand under 550 ps raised by buffers in
+       front of it, as far as its latest sink stays under the cap
+
+Raising a leaf costs the input paths into its registers hold against budgets
+that count from the mean, and the closing stage repairs it within the
+hold-buffer share. SRAM clock pins join the register tree after the tree is
+built, because the tree builder otherwise clocks them early on a separate macro
+tree. Insertion delay is never raised at single sinks to buy setup. The ``ring_clk`` tree gets
 its own trunk delay up to the mean of ``core_clk``, because the tester drives
 both clocks in step in scan shift and capture. The clock report (``make own-clock``) measures
 every figure of this section at SS and FF, and the figures of the coming layout

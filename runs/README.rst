@@ -223,6 +223,40 @@ its count of placed cells.
      - 62,068
      - 10,022
 
+   * - 013
+     - ecf8ef3 and a change
+     - top, try 2
+     - sign-off timing; clock windows, HB4xp67 input hold cells, 10 ps of hold
+     - +38.0
+     - 0
+     - +7.1
+     - 0
+     - not read
+     - not read
+     - not read
+   * - 013
+     - 76b2e20
+     - slice, release run
+     - whole sign-off with ``--release``, SIGNOFF PASS
+     - +128.1
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 34,134
+     - 7,249
+   * - 013
+     - 76b2e20
+     - top, release run
+     - whole sign-off with ``--release``, SIGNOFF PASS
+     - +23.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 62,242
+     - 10,020
+
 Records
 =======
 
@@ -253,3 +287,8 @@ Records
 - `012 <012-scan-en-against-the-cluster-clock.rst>`_: the closing stage of the
   top reads ``scan_en`` 60 ps later, which closes the flat timing against the
   cluster's clock, and the release run of that layout.
+- `013 <013-clock-windows.rst>`_: the clock window stage, which puts every
+  port register within 550 to 600 ps and every sink under 600 ps, the
+  hold-buffer share it cost, and the release run of that layout.
+- `014 <014-mutant-tests.rst>`_: a proof of slice mutant 1, the FIFO check that
+  catches top mutant 15, and a bounded check of slice mutant 108.
