@@ -81,18 +81,35 @@ if {$sdc_mode eq "func"} {
   set snoop_budget 4000
   set consumer_budget 4000
 }
+# Minimum input budget of the cluster's registers
+# Each of these inputs is launched by a cluster register clocked at the balance point,
+# never before this block's mean arrival, and no kit flop has a clock to output under
+# 22.3 ps at FF (21.1 ps derated), so 20 ps of the input's hold is the launcher's. The
+# wire outside is taken as none. The derivation is in the integration guide.
+set input_hold_budget 20
 set_input_delay {*}$core_outside -max $mesh_budget $mesh_inputs
-set_input_delay {*}$core_outside -min 0 $mesh_inputs
+set_input_delay {*}$core_outside -min $input_hold_budget $mesh_inputs
 set_output_delay {*}$core_outside -max $mesh_budget $mesh_outputs
 set_output_delay {*}$core_outside -min 0 $mesh_outputs
 set_input_delay {*}$core_outside -max $snoop_budget $snoop_inputs
-set_input_delay {*}$core_outside -min 0 $snoop_inputs
+set_input_delay {*}$core_outside -min $input_hold_budget $snoop_inputs
 set_output_delay {*}$core_outside -max $snoop_budget $snoop_outputs
 set_output_delay {*}$core_outside -min 0 $snoop_outputs
 set_input_delay {*}$core_outside -max $consumer_budget $consumer_inputs
-set_input_delay {*}$core_outside -min 0 $consumer_inputs
+set_input_delay {*}$core_outside -min $input_hold_budget $consumer_inputs
 set_output_delay {*}$core_outside -max $consumer_budget $consumer_outputs
 set_output_delay {*}$core_outside -min 0 $consumer_outputs
+
+# The layout stages that the level's settings name (flow/open.tcl) ask the core_clk
+# outputs for layout_output_hold_margin more hold, in ps. A cluster register that
+# captures an output is clocked at the balance point, which stands about 20 ps after the
+# block's mean arrival at FF and 32 ps at SS, so an output needs that much more hold
+# against it than against the mean. Sign-off, synthesis, the final report and the views
+# read the budgets above.
+if {$sdc_mode eq "func" && [info exists ::layout_output_hold_margin]} {
+  set_output_delay {*}$core_outside -min [expr {-$::layout_output_hold_margin}] \
+    [concat $mesh_outputs $snoop_outputs $consumer_outputs]
+}
 
 # Register ring ports on ring_clk
 if {$sdc_mode eq "func"} {

@@ -187,8 +187,9 @@ Port budgets
 
 Budgets count from the block's mean clock arrival, with uncertainty of 33 ps
 for setup and 10 ps for hold in both modes. Every port is timed with a
-``BUFx4_ASAP7_75t_L`` driver and a 5 fF load. The minimum budget of every data
-port is 0 ps in and out.
+``BUFx4_ASAP7_75t_L`` driver and a 5 fF load. The minimum budget of the
+``mesh_*``, ``snoop_*`` and ``cons*`` inputs is 20 ps, derived below, and that
+of every other data port is 0 ps, in and out.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +245,57 @@ every ``core_clk`` port shifts by D, the cluster's 600 ps less the block's mean
 arrival, which the plan puts at about 35 ps at SS. Inputs lose D of setup and
 outputs need D more of hold. The flat-timing script (``make own-flat``) times
 both, in ``func`` and ``shift`` at SS and FF.
+
+Minimum input budget
+--------------------
+
+A ``mesh_*``, ``snoop_*`` or ``cons*`` input is launched by a register of the
+cluster, clocked at the cluster's balance point E. The input's minimum budget is
+the earliest time, after the block's mean arrival L, at which that register's
+data can reach the pin:
+
+    minimum budget = (E - L) + clock to output + wire
+
+with early derate on the launching register and on the reference register's
+clock path. The terms at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - SS
+     - FF
+   * - E - L, the cluster's balance point after the block's mean arrival
+     - at least 0 ps
+     - at least 0 ps
+   * - clock to output of the fastest flop in the kit (``DFFHQNx1_ASAP7_75t_SL``,
+       QN falling, at the smallest slew and load in its table)
+     - 39.4 ps
+     - 22.3 ps
+   * - the same with the 5% early derate
+     - 37.4 ps
+     - 21.1 ps
+   * - wire outside the block
+     - taken as 0 ps
+     - taken as 0 ps
+   * - minimum budget, the smaller corner rounded down
+     - 20 ps
+     - 20 ps
+
+E - L is at least 0 at SS because every sink of the block stands at or before
+600 ps, the cluster's balance point, so their mean does too. The flat timing
+scales E to FF by the block's own ratio of fast to slow insertion, which keeps
+the sign. The reference register's early clock (0.95 L) only adds margin and is
+not counted. With these terms the budget leaves the cluster no launch earlier
+than the one it can make, at either corner.
+
+The outputs keep a minimum budget of 0 ps. A cluster register that captures an
+output is clocked at E, which stands D after the block's mean, so an output
+needs D more hold against the cluster than against the mean, and no term of the
+derivation eases it. Against the cluster's clock the outputs hold by +27.8 ps at
+FF on runs/013. The ``ring_*`` inputs keep 0 ps, because the register ring's
+balance point is not stated, and ``scan_in`` and ``scan_en`` keep 0 ps, because
+the tester launches them.
 
 In ``func`` ``test_mode`` is held at 0, and in ``shift`` ``scan_en`` and
 ``test_mode`` are held at 1, as static inputs. ``core_rst_n`` and ``ring_rst_n``

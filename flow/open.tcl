@@ -61,12 +61,19 @@ proc read_physical_views {} {
 # Constraints and wire values, read again after each checkpoint
 proc read_timing_setup {} {
   global design rc_script dont_use_cells stage scan_en_margin scan_en_margin_stages
-  # The stages that the level's settings name read scan_en later by its scan_en_margin
-  # (see the constraints); the final report and the views read the constraints alone.
+  global output_hold_margin output_hold_margin_stages
+  # The stages that the level's settings name read scan_en later by its scan_en_margin,
+  # and ask its outputs for output_hold_margin more hold (see the constraints); the final
+  # report and the views read the constraints alone.
   if {[info exists scan_en_margin] && $stage in $scan_en_margin_stages} {
     set ::layout_scan_en_margin $scan_en_margin
   } else {
     unset -nocomplain ::layout_scan_en_margin
+  }
+  if {[info exists output_hold_margin] && $stage in $output_hold_margin_stages} {
+    set ::layout_output_hold_margin $output_hold_margin
+  } else {
+    unset -nocomplain ::layout_output_hold_margin
   }
   read_sdc constraints/$design.sdc
   source $rc_script
