@@ -18,6 +18,10 @@ set block [ord::get_db_block]
 set extract_args [concat [list -ext_model_file $extraction_rules] $extraction_options]
 remove_fillers
 set sink_cap [lindex $clock_window_sinks 1]
+set sink_aim $sink_cap
+if {[info exists clock_window_sink_aim]} {
+  set sink_aim $clock_window_sink_aim
+}
 set port_floor [lindex $clock_window_port_registers 0]
 set guard $clock_window_guard
 
@@ -169,7 +173,12 @@ window_state
 
 # Delay the common trunk as far as the top's latest sink allows
 # Both clocks get the same buffers, because the tester drives them in step in shift.
-set trunk_room [expr {$sink_cap - $guard - $top_latest}]
+# The leaves sped up below give the trunk as much room again as they can take off.
+set trim_reach 0.0
+if {[info exists clock_window_trim_reach]} {
+  set trim_reach $clock_window_trim_reach
+}
+set trunk_room [expr {$sink_aim - $guard - $top_latest + $trim_reach}]
 puts [format "window: %.1f ps of room on the trunk, %.1f ps aimed at" $trunk_room $clock_window_trunk_aim]
 if {$trunk_room >= $clock_window_trunk_aim} {
   global_route -start_incremental
@@ -180,18 +189,128 @@ if {$trunk_room >= $clock_window_trunk_aim} {
   window_state
 }
 
+# Speed up the leaves whose sinks stand over the cap
+# Each such leaf buffer steps up one size a round. The top's own sinks are measured as
+# the clock report measures them, so they keep the port registers' guard.
+if {[info exists clock_window_trim_buffers]} {
+  set trim_limit [expr {$sink_aim - $clock_window_port_guard}]
+  puts [format "window: leaves with sinks after %.1f ps sped up" $trim_limit]
+  for {set round 1} {$round <= $clock_window_trim_rounds} {incr round} {
+    set edits {}
+    set bypasses {}
+    set chosen {}
+    dict for {name sinks} $leaves {
+      set latest [tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 0 }]]
+      if {$latest <= $trim_limit} continue
+      # Take out a buffer that the tree stage put in front of the leaf alone, since it
+      # raised the leaf on the placement estimate
+      set cell [$block findInst $name]
+      set parent [[[$cell findITerm A] getNet] getFirstOutput]
+      if {$parent ne "NULL" && [string match clock_leaf_buffer_* [[$parent getInst] getName]]
+          && [llength [[[[$parent getInst] findITerm Y] getNet] getITerms]] == 2} {
+        if {[[$parent getInst] getName] ni $chosen} {
+          lappend chosen [[$parent getInst] getName]
+          lappend bypasses [list [$parent getInst] $latest]
+        }
+        continue
+      }
+
+      # Step up the leaf, or the buffer that drives it once the leaf is at the largest size
+      set size [lsearch -exact $clock_window_trim_buffers [[$cell getMaster] getName]]
+      if {$size >= 0 && $size + 1 >= [llength $clock_window_trim_buffers]} {
+        set parent [[[$cell findITerm A] getNet] getFirstOutput]
+        if {$parent ne "NULL"} {
+          set cell [$parent getInst]
+          set size [lsearch -exact $clock_window_trim_buffers [[$cell getMaster] getName]]
+        }
+      }
+      if {$size < 0 || $size + 1 >= [llength $clock_window_trim_buffers]} {
+        puts [format "window: leaf %s with sinks to %.1f ps, and %s has no larger size listed" \
+          $name $latest [$cell getName]]
+        continue
+      }
+      if {[$cell getName] in $chosen} continue
+      lappend chosen [$cell getName]
+      lappend edits [list $cell [lindex $clock_window_trim_buffers $size+1] $latest]
+    }
+    if {![llength $edits] && ![llength $bypasses]} break
+    global_route -start_incremental
+    set resized {}
+    foreach bypass $bypasses {
+      lassign $bypass buffer latest
+      set input_net [[$buffer findITerm A] getNet]
+      set output_net [[$buffer findITerm Y] getNet]
+      set leaf_input [lindex [lmap term [$output_net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
+      puts [format "window: round %d, %s with sinks to %.1f ps taken out" $round [$buffer getName] $latest]
+      odb::dbInst_destroy $buffer
+      $leaf_input disconnect
+      $leaf_input connect $input_net
+      odb::dbNet_destroy $output_net
+      lappend touched $input_net
+    }
+    foreach edit $edits {
+      lassign $edit leaf master latest
+      $leaf swapMaster [[ord::get_db] findMaster $master]
+      lappend touched [[$leaf findITerm A] getNet] [[$leaf findITerm Y] getNet]
+      lappend resized [$leaf getName]
+      puts [format "window: round %d, %s with sinks to %.1f ps made a %s" $round [$leaf getName] $latest $master]
+    }
+    route_touched $block $touched $resized
+    set touched {}
+    window_state
+  }
+}
+
 # Bring each slice's clock pin into the window that its port registers and its latest
 # sink leave
 # The buffer that drives the pin steps one size a round, slower or faster, as the pin
 # stands before or after the window. A buffer in front of it added 15.6 to 18 ps in any
 # size, more than the window is wide.
 set pin_low [expr {$port_floor + $guard - $clock_window_slice_port_offset}]
-set pin_high [expr {$sink_cap - $guard - $clock_window_slice_latest_offset}]
+set pin_high [expr {$sink_aim - $guard - $clock_window_slice_latest_offset}]
 puts [format "window: the slices' clock pins aimed between %.1f and %.1f ps" $pin_low $pin_high]
+
+# Give each slice whose pin stands more than a buffer's delay early a buffer of its own
+# The new buffer stands in the strip under the pin and adds about 16 ps. Sizing then
+# steps the pin's driver one size a round, slower where the pin is early, and faster
+# only where the pin is late against the cap, since a larger cell loads the tree above.
+set pin_cap [expr {$sink_cap - $guard - $clock_window_slice_latest_offset}]
+set added 0
+set new_buffers {}
+dict for {name pin} $slices {
+  if {$pin >= $pin_low - $clock_window_slice_buffer_delay} continue
+  set inst [$block findInst $name]
+  set pin_term [$inst findITerm core_clk]
+  set net [$pin_term getNet]
+  if {!$added} {
+    global_route -start_incremental
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_window_slice_buffers 0]] "eco_window_$window_index"]
+  set new_net [odb::dbNet_create $block "eco_window_${window_index}_net"]
+  incr window_index
+  $new_net setSigType CLOCK
+  $pin_term disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $pin_term connect $new_net
+  set box [$pin_term getBBox]
+  set row [expr {round($row_height * [$block getDbUnitsPerMicron])}]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2 * $row - [$box yMin] % $row}]
+  $buffer setPlacementStatus PLACED
+  lappend touched $net $new_net
+  lappend new_buffers [$buffer getName]
+  incr added
+  puts [format "window: %s clock pin at %.1f ps given a %s of its own" $name $pin [lindex $clock_window_slice_buffers 0]]
+}
+if {$added} {
+  route_touched $block $touched $new_buffers
+  set touched {}
+  window_state
+}
 for {set round 1} {$round <= $clock_window_slice_rounds} {incr round} {
   set edits {}
   dict for {name pin} $slices {
-    if {$pin >= $pin_low && $pin <= $pin_high} continue
+    if {$pin >= $pin_low && $pin <= $pin_cap} continue
     set inst [$block findInst $name]
     set driver [[[$inst findITerm core_clk] getNet] getFirstOutput]
     set clock_buffer [$driver getInst]
@@ -241,7 +360,11 @@ for {set round 1} {$round <= $clock_window_leaf_rounds} {incr round} {
     set short [expr {$port_floor + $clock_window_port_guard - $earliest}]
     if {$short <= 0} continue
     set count [expr {max(1, round($short / $clock_window_leaf_step))}]
-    set count [expr {min($count, int(floor(($sink_cap - $guard - $latest) / $clock_window_leaf_step)))}]
+    set room [expr {int(floor(($sink_aim - $guard - $latest) / $clock_window_leaf_step))}]
+    if {$room < 1} {
+      set room [expr {int(floor(($sink_cap - $guard - $latest) / $clock_window_leaf_step))}]
+    }
+    set count [expr {min($count, $room)}]
     if {$count < 1} {
       puts [format "window: leaf %s has port registers from %.1f ps, and no room under the cap" $name $earliest]
       continue

@@ -121,6 +121,10 @@ set clock_cluster_size 24
 set clock_max_skew 30
 set clock_max_slew 60
 set clock_insertion_stated 196
+# Drive each SRAM clock pin from a BUFx12f. A copy of the leaf buffer beside it clocked
+# the SRAMs 1 to 7 ps after the latest register and 18 to 25 ps after the mean, so the
+# SRAMs were the slice's latest sinks in the top's clock window.
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # The hold margin leaves sign-off about 7 ps on the port inputs, where its timer read
 # 7.5 ps less than the flow's, and flat timing reads a block's hold a few ps worse.
 set hold_margin 15

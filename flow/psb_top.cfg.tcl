@@ -256,34 +256,53 @@ set hold_margin 10
 set scan_en_margin 60
 set scan_en_margin_stages {eco}
 
+# Output hold against the cluster's clock
+# The closing stage asks the core_clk outputs for 30 ps more hold than their budget.
+# With hold repaired on extracted wires alone, the flat timing against the cluster's
+# clock read -6.7 ps of hold at FF on consumer 1's pop descriptor, whose register stood
+# on an early leaf (runs/015).
+set output_hold_margin 30
+set output_hold_margin_stages {eco}
+
 # Clock windows on the routed top (flow/clock_window.tcl)
 # The cluster's windows at SS, by mean arrival: every sink between 500 and 600 ps, the
 # port registers between 550 and 600 ps. The routed tree of runs/012 stood at a mean of
 # 541.4 ps, its latest sink at 579.5 ps and 1,970 of the 2,204 port registers under
 # 550 ps. A trunk buffer, about 15.5 ps at the tree stage, goes in where the latest sink
-# leaves room for it.
+# leaves room for it. The moves aim the sinks under 590 ps, which leaves the cluster
+# 10 ps of the cap, and reach past it only for a port register's floor.
 set clock_window 1
 set clock_window_sinks {500.0 600.0}
+set clock_window_sink_aim 590.0
 set clock_window_port_registers {550.0 600.0}
 set clock_window_guard 4.0
 set clock_window_trunk_aim 16.0
 set clock_window_trunk_buffer BUFx6f_ASAP7_75t_L
-# The placed slice's port registers stand from 184.7 ps behind its clock pin as the
-# top's own timing gives the pin, and its latest sink 219.5 ps behind it (the flat clock
-# report of runs/012, which puts the pin 4.5 ps earlier, on the slice's side of its
-# wire). That leaves each slice's pin a window about 7 ps wide inside the guards. The
+# The placed slice's port registers stand from 184.5 ps behind its clock pin as the
+# top's own timing gives the pin, and its latest sink 211.4 ps behind it, now that its
+# SRAMs are clocked near its mean (the figures of runs/012 less what the slice alone
+# moved). That leaves each slice's pin a window about 5 ps wide inside the guards. The
 # sizes of the buffer that drives the pin run from the fastest to the slowest with the
 # pin's load, 1 to 6 ps apart.
-set clock_window_slice_port_offset 184.7
-set clock_window_slice_latest_offset 219.5
+set clock_window_slice_port_offset 184.5
+set clock_window_slice_latest_offset 211.4
 set clock_window_slice_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_window_slice_rounds 5
+set clock_window_slice_buffer_delay 14.0
 # The top's own port registers are measured as the clock report measures them, so
 # their floor keeps a smaller guard.
 set clock_window_port_guard 1.5
 set clock_window_leaf_buffer BUFx4_ASAP7_75t_L
 set clock_window_leaf_step 12.0
 set clock_window_leaf_rounds 3
+# The top's own latest leaves stood up to 14 ps over 590 ps on the routed tree, and 12
+# of the 13 latest stood behind a buffer that the tree stage had put in front of them
+# on the placement estimate. Such a buffer is taken out; otherwise the leaf is sized up
+# a step a round, and then the buffer that drives it. The trunk counts on these trims
+# to give back up to 12 ps.
+set clock_window_trim_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_window_trim_rounds 4
+set clock_window_trim_reach 12.0
 
 # Routing
 # Global routing leaves a fifth of M2 and M3 to pin access, and a tenth of the upper
@@ -292,18 +311,22 @@ set clock_window_leaf_rounds 3
 # runs of three.
 set route_adjustments {{M2-M3 0.20} {M4-M7 0.10}}
 set route_setup_margin 10
+# Leave hold to the closing stage, which repairs it on extracted wires. On the global
+# routes the top read 40 ps of hold missing, and the repair there added 7,640 hold
+# buffers, most of them in chains behind the slices' outputs.
+set route_hold_repair 0
 set route_threads 8
 
 # Closing stage
 # Targeted fixes on the routed top (flow/eco_fix.tcl): a buffer on each port that meets
-# a slice pin with none, a hold buffer at each input path within 8 ps of hold, and a
+# a slice pin with none, a hold buffer at each input path within 12 ps of hold, and a
 # stronger launching flop for each path within the setup margin, all timed on the
 # extracted wires. With the budgets read before extraction, the stage saw 10 ps of hold
 # on mesh_out_ready where sign-off read -8.7 ps. At 15 ps, 94 hold buffers on the
 # fanout of mesh_out_ready slowed its long paths into the gather by about 3 ps.
 set eco_fixes 1
 set eco_buffer_block_ports 1
-set eco_input_hold_margin 8
+set eco_input_hold_margin 12
 # Each input path gets the smallest hold cell that covers what it lacks of the margin,
 # by the cell's delay at FF with the early derate (the kit's Liberty at 0.72 fF and a
 # 20 ps slew). With HB4xp67 on every path, the 193 paths that the clock windows brought
@@ -319,11 +342,12 @@ set eco_upsize_launch 1
 # at 10 ps and with the usual rounds they ended 2.8 ps short of setup, the read pointers
 # of the gather into its output registers the worst.
 set eco_setup_margin 20
-# Repair on the routed top keeps 8 ps of hold, as the slice's does. With the port
+# Repair on the routed top kept 8 ps of hold in runs/013, as the slice's does. With the port
 # registers at the window's floor, the input paths into them hold about 7 ps less at FF
 # against budgets that count from the mean, and with 10 ps kept the top's hold buffers
 # came to 10.01% of its cell area; sign-off read 7.1 ps of hold at FF on that layout.
-set eco_hold_margin 8
+# With hold repaired here alone, 12 ps kept leaves sign-off about 8 ps (runs/015).
+set eco_hold_margin 12
 set eco_close_narrow 1
 # Clock fixes on the repaired top (flow/eco_clock.tcl), in two passes: a register that
 # launches into a path within the setup margin moves to an earlier leaf of its own
