@@ -127,6 +127,16 @@ GDS_BLOCKS_psb_top := $(SLICE_BUILD)/final/psb_slice.gds
 $(eval $(call level_stages,psb_slice))
 $(eval $(call level_stages,psb_top))
 
+# Cells of the top by stage and purpose, counted from each stage's database
+census-top: $(TOP_BUILD)/eco.odb
+	@rm -f $(TOP_BUILD)/reports/cell_census.txt
+	@for stage in place cts route window eco; do \
+	  echo "census-top: counting $$stage"; \
+	  BUILD_DIR=$(TOP_BUILD) STAGE=$$stage REPORT=$(TOP_BUILD)/reports/cell_census.txt \
+	    $(PNR) scripts/cell_census.tcl > $(TOP_BUILD)/logs/census_$$stage.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/census_$$stage.log; exit 1; }; \
+	done
+	@cat $(TOP_BUILD)/reports/cell_census.txt
+
 # Bump feed points of the top for the sign-off's drop analysis
 # The configuration file in signoff/ is written again only when the points change.
 bump-sources: $(TOP_BUILD)/pdn.odb
@@ -198,12 +208,18 @@ $(eval $(call handoff_views,psb_top))
 handoff: handoff-psb_slice handoff-psb_top
 .PHONY: handoff handoff-psb_slice handoff-psb_top
 
-# Pictures of the placed and the routed top, drawn in OpenROAD's viewer without a display
+# Pictures of the placed and the routed top, drawn in OpenROAD's viewer without a display,
+# whole and over slices 1 and 2 with the north strip and the channels beside them (in um)
+CHANNEL_AREA := 140 50 465 251.1
 image-top: $(TOP_BUILD)/final/psb_top.def $(TOP_BUILD)/place.odb
 	DESIGN=psb_top DEF_FILE=$(TOP_BUILD)/psb_top.placed.def IMAGE_FILE=$(TOP_BUILD)/psb_top_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
 	DESIGN=psb_top DEF_FILE=$(TOP_BUILD)/final/psb_top.def IMAGE_FILE=$(TOP_BUILD)/psb_top_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
+	DESIGN=psb_top DEF_FILE=$(TOP_BUILD)/psb_top.placed.def IMAGE_FILE=$(TOP_BUILD)/psb_top_placed_channels.png \
+	  IMAGE_AREA="$(CHANNEL_AREA)" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
+	DESIGN=psb_top DEF_FILE=$(TOP_BUILD)/final/psb_top.def IMAGE_FILE=$(TOP_BUILD)/psb_top_routed_channels.png \
+	  IMAGE_AREA="$(CHANNEL_AREA)" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
 .PHONY: image-top
 
 # Targets by level
@@ -226,6 +242,6 @@ gds: $(SLICE_BUILD)/final/psb_slice.gds $(TOP_BUILD)/final/psb_top.gds
 
 FORCE:
 
-.PHONY: bump-sources
+.PHONY: bump-sources census-top
 .PHONY: FORCE synth-slice place-slice cts-slice route-slice eco-slice final-slice views-slice synth-top place-top cts-top route-top eco-top final-top views-top place gds
 .PHONY: check-floorplan-slice check-floorplan-top check-floorplan-bad
