@@ -81,22 +81,16 @@ if {$sdc_mode eq "func"} {
   set snoop_budget 4000
   set consumer_budget 4000
 }
-# Minimum input budget of the cluster's registers
-# Each of these inputs is launched by a cluster register clocked at the balance point,
-# never before this block's mean arrival, and no kit flop has a clock to output under
-# 22.3 ps at FF (21.1 ps derated), so 20 ps of the input's hold is the launcher's. The
-# wire outside is taken as none. The derivation is in the integration guide.
-set input_hold_budget 20
 set_input_delay {*}$core_outside -max $mesh_budget $mesh_inputs
-set_input_delay {*}$core_outside -min $input_hold_budget $mesh_inputs
+set_input_delay {*}$core_outside -min 0 $mesh_inputs
 set_output_delay {*}$core_outside -max $mesh_budget $mesh_outputs
 set_output_delay {*}$core_outside -min 0 $mesh_outputs
 set_input_delay {*}$core_outside -max $snoop_budget $snoop_inputs
-set_input_delay {*}$core_outside -min $input_hold_budget $snoop_inputs
+set_input_delay {*}$core_outside -min 0 $snoop_inputs
 set_output_delay {*}$core_outside -max $snoop_budget $snoop_outputs
 set_output_delay {*}$core_outside -min 0 $snoop_outputs
 set_input_delay {*}$core_outside -max $consumer_budget $consumer_inputs
-set_input_delay {*}$core_outside -min $input_hold_budget $consumer_inputs
+set_input_delay {*}$core_outside -min 0 $consumer_inputs
 set_output_delay {*}$core_outside -max $consumer_budget $consumer_outputs
 set_output_delay {*}$core_outside -min 0 $consumer_outputs
 
