@@ -187,17 +187,18 @@ passing covers its row only at those sizes.
        put it past 600 ps.
      - The spread is narrowed before the trunk is lengthened: early leaves are
        raised to the median, high-slew leaves get stronger cells, and the trunk
-       between ``core_clk`` and the root takes the rest. After routing, one
-       more trunk buffer, each slice's clock pin driver sized into its window
-       and the port registers' leaves raised to 550 ps bring the routed top
-       into the windows. Every sink stands between 500 and 600 ps at SS, the
-       port registers between 550 and 600 ps.
+       between ``core_clk`` and the root takes the rest. After routing, the
+       latest leaves lose the raise buffers that the placement estimate gave
+       them, each slice's clock pin gets a driver of its own sized into its
+       window, and the port registers' leaves are raised to 550 ps, before hold
+       is repaired on the extracted wires. Every sink stands between 500 and
+       590 ps at SS, the port registers between 550 and 600 ps.
      - the clock report at SS and FF with its windows, the flat timing against
        the mean and the cluster's clock in both modes, and the hold-buffer
-       share, runs/013: every sink 523.7 to 596.4 ps, port registers 552.8 to
-       595.1 ps, skew 72.7 ps, the ports against the cluster's clock met at SS
-       and FF (input setup +20.2 ps at SS), hold buffers 9.97% of the top's
-       cell area
+       share, runs/015 (try 7): every sink 532.3 to 588.7 ps, port registers
+       552.1 to 582.5 ps, skew 56.4 ps, the ports against the cluster's clock
+       met at SS and FF (input setup +29.3 ps at SS, output hold +13.0 ps at
+       FF), hold buffers 4.88% of the top's cell area
    * - N2
      - high
      - At about 54 um the south strip overflowed in global routing where every

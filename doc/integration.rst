@@ -16,11 +16,11 @@ Figures marked (estimate) rest on the slice's abstract or on the SRAMs'
 typical-only models. That covers every timing figure of a path through an SRAM
 or through the slice's timing view, every clock arrival that includes an SRAM
 clock pin, and every power and IR figure, which rest on the stated SRAM power.
-Each measured figure names the run that made it. The layout of runs/013 is the
-last one measured. It differs from that of runs/012 only in the top's clock
-after routing and in its closing stage, and runs/012's from runs/009's only in
-the same closing stage, so figures that these did not change still name
-runs/009 or runs/012.
+Each measured figure names the run that made it. The layout of runs/015 is the
+last one measured. It was built again from synthesis, with the slice's SRAM
+clocks, the top's hold repair and its clock window stage changed. Figures of
+the outline and pins, which it did not change, still name runs/009 or
+runs/012.
 
 Outline and pins
 ================
@@ -132,7 +132,7 @@ the cluster delivers the clock to the neighbouring cores and to the mesh router
 600 ps after the moment at which it reaches this pin at SS, the cluster's
 balance point, and its own sinks are placed there. At FF it assumes
 600 ps x L(FF) / L(SS), the block's own ratio of fast to slow mean insertion
-(357.2 ps on runs/013), until you state the cluster's fast figure. Skew is
+(360.9 ps on runs/015), until you state the cluster's fast figure. Skew is
 counted across both levels, from the earliest to the latest sink of the block.
 Each sink counts at its mean arrival, midway between its early and late
 arrival.
@@ -143,38 +143,39 @@ arrival.
 
    * - Insertion from the ``core_clk`` pin
      - Plan at SS
-     - runs/013 at SS
-     - runs/013 at FF
+     - runs/015 at SS
+     - runs/015 at FF
    * - every flop and SRAM clock pin
      - 500 to 600 ps
-     - 523.7 to 596.4 ps
-     - 311.8 to 362.0 ps
+     - 532.3 to 588.7 ps
+     - 315.3 to 361.6 ps
    * - mean of all sinks
      - about 565 ps
-     - 566.0 ps
-     - 337.0 ps
+     - 566.7 ps
+     - 340.9 ps
    * - registers on ``core_clk`` port paths
      - 550 to 600 ps
-     - 552.8 to 595.1 ps
-     - 325.8 to 359.5 ps
+     - 552.1 to 582.5 ps
+     - 325.4 to 358.7 ps
    * - skew across both levels
      - at most 100 ps
-     - 72.7 ps
-     - 50.2 ps
+     - 56.4 ps
+     - 46.3 ps
    * - latest late arrival, 5% derate on the whole clock path
      - not a bar
-     - 636.4 ps
-     - 387.6 ps
+     - 630.7 ps
+     - 387.4 ps
 
-The trunk between the pin and the first branch carries 12 clock buffers, and
+The trunk between the pin and the first branch carries 13 clock buffers, and
 ``ring_clk`` has a trunk of its own that brings its registers to the same mean,
 because the tester drives both clocks in step in shift. Each slice's clock pin
-arrives at 366.1 to 370.2 ps at SS, so that its load port and scan registers
-stand over 550 ps and its latest sink, 226 ps behind the pin, under 600 ps. The leaves of the top's own port registers
-that stood under 550 ps were raised to it after routing. The derate is not held
-to the 600 ps cap: the ports' timing against the cluster's clock, with on-chip
-variation on the whole clock path, carries it, and passes at SS and FF
-(runs/013).
+arrives at 367.4 to 369.0 ps at SS, so that its load port and scan registers
+stand over 550 ps and its latest sink, 218 ps behind the pin, under 590 ps.
+After routing, the leaves of the top's own port registers that stood under
+550 ps were raised to it, and the latest leaves were brought under 590 ps. The
+derate is not held to the 600 ps cap: the ports' timing against the cluster's
+clock, with on-chip variation on the whole clock path, carries it, and passes
+at SS and FF (runs/015).
 
 The clock report (``make own-clock``, in ``build/own/clock_report.txt``) is part
 of the hand-off. It gives these figures at SS and FF, each port interface's
@@ -187,9 +188,8 @@ Port budgets
 
 Budgets count from the block's mean clock arrival, with uncertainty of 33 ps
 for setup and 10 ps for hold in both modes. Every port is timed with a
-``BUFx4_ASAP7_75t_L`` driver and a 5 fF load. The minimum budget of the
-``mesh_*``, ``snoop_*`` and ``cons*`` inputs is 20 ps, derived below, and that
-of every other data port is 0 ps, in and out.
+``BUFx4_ASAP7_75t_L`` driver and a 5 fF load. The minimum budget of every data
+port is 0 ps in and out, as the specification's port limits require.
 
 .. list-table::
    :header-rows: 1
@@ -249,12 +249,15 @@ both, in ``func`` and ``shift`` at SS and FF.
 Minimum input budget
 --------------------
 
-A ``mesh_*``, ``snoop_*`` or ``cons*`` input is launched by a register of the
-cluster, clocked at the cluster's balance point E. The input's minimum budget is
-the earliest time, after the block's mean arrival L, at which that register's
-data can reach the pin:
+The specification's port limits hold every input's minimum budget at 0 ps or
+less, and the sign-off's ``sdc`` check fails a larger one, so the constraints
+keep 0 ps. The cluster's clock would allow more, and this derivation is given for
+the cluster's own timing. A ``mesh_*``, ``snoop_*`` or ``cons*`` input is
+launched by a register of the cluster, clocked at the cluster's balance point E.
+The earliest time, after the block's mean arrival L, at which that register's
+data can reach the pin is
 
-    minimum budget = (E - L) + clock to output + wire
+    earliest arrival = (E - L) + clock to output + wire
 
 with early derate on the launching register and on the reference register's
 clock path. The terms at each corner:
@@ -278,7 +281,7 @@ clock path. The terms at each corner:
    * - wire outside the block
      - taken as 0 ps
      - taken as 0 ps
-   * - minimum budget, the smaller corner rounded down
+   * - earliest arrival after L, the smaller corner rounded down
      - 20 ps
      - 20 ps
 
@@ -286,14 +289,14 @@ E - L is at least 0 at SS because every sink of the block stands at or before
 600 ps, the cluster's balance point, so their mean does too. The flat timing
 scales E to FF by the block's own ratio of fast to slow insertion, which keeps
 the sign. The reference register's early clock (0.95 L) only adds margin and is
-not counted. With these terms the budget leaves the cluster no launch earlier
-than the one it can make, at either corner.
+not counted. A 20 ps minimum budget on these inputs would leave the cluster no
+launch earlier than the one it can make, at either corner.
 
-The outputs keep a minimum budget of 0 ps. A cluster register that captures an
-output is clocked at E, which stands D after the block's mean, so an output
-needs D more hold against the cluster than against the mean, and no term of the
-derivation eases it. Against the cluster's clock the outputs hold by +27.8 ps at
-FF on runs/013. The ``ring_*`` inputs keep 0 ps, because the register ring's
+A cluster register that captures an output is clocked at E, which stands D
+after the block's mean, so an output needs D more hold against the cluster than
+against the mean, and no term of the derivation eases it. The closing stage therefore asks the ``core_clk`` outputs
+for 30 ps more hold than the sign-off does. Against the cluster's clock the
+outputs hold by +13.0 ps at FF on runs/015 (``mesh_out_flit[119]``). The ``ring_*`` inputs keep 0 ps, because the register ring's
 balance point is not stated, and ``scan_in`` and ``scan_en`` keep 0 ps, because
 the tester launches them.
 
@@ -304,15 +307,15 @@ a bound of 1.0 ns from the pin to its two-flop synchronizers, with the clock
 latency left out and no hold check. In ``shift`` the tester drives them in step
 with its clock, with 4.0 ns of input delay.
 
-On runs/013 flat timing against the mean meets setup and hold in both modes at
-SS and FF (``func`` at SS: setup +14.7 ps, hold +17.6 ps; at FF hold +8.2 ps;
-estimate). Against the cluster's clock, with D at 34.0 ps at SS and 20.3 ps at
-FF, every check passes at SS and FF. The worst is input setup at SS, +20.2 ps
-from ``mesh_out_ready`` into the gather's read pointers, which meets it with the
-block's sinks 34.0 ps from the balance point instead of 223.4 ps. ``scan_en``
+On runs/015 flat timing against the mean meets setup and hold in both modes at
+SS and FF (``func`` at SS: setup +21.1 ps, hold +25.8 ps; at FF hold +10.5 ps;
+estimate). Against the cluster's clock, with D at 33.3 ps at SS and 20.0 ps at
+FF, every check passes at SS and FF. Input setup at SS is +29.3 ps, from
+``mesh_out_ready`` into the gather's fill count, and output hold at FF, the
+worst, +13.0 ps. ``scan_en``
 reached slice 3's scan enables 4.7 ps late on runs/010; the top's closing stage
 reads its budget 60 ps later and closes that route against the cluster's clock.
-Output hold is +57.6 ps at SS and +27.8 ps at FF (estimate).
+Output hold is +35.0 ps at SS and +13.0 ps at FF (estimate).
 
 The load port is the only path through the block without a register between
 its pins and the slice. Its inputs are captured and its outputs launched by

@@ -490,9 +490,30 @@ and east of slice 2, and those of consumers 0 and 3 in the edge strips, each
 with repeaters in the channel. A pop path is about 66 wires (the 64-bit
 descriptor, a valid and a pop return). At two M5 tracks a wire (0.096 um) it
 takes 6.3 um, and a 1 um keep-out against each slice and a pair of power straps
-bring the channel to 10 um, within the limit of 12 um. The middle channel
-carries straps only and keeps the same width, so that the slices sit at one
-pitch of 148.5 um.
+bring the channel to 10 um, within the limit of 12 um. The middle channel keeps
+the same width, so that the slices sit at one pitch of 148.5 um.
+
+Besides its straps, the middle channel holds part of the push distributor
+(``u_dist``) in its lower 65 um: 260 of its registers, most of them push data,
+with their buffers, 551 cells in all on runs/015. The gather's guides take the
+upper band of the south strip and leave a gap only at x 295 to 309 um, under the
+channel, so placement takes part of the distributor up through that gap. On
+runs/013 its registers there fed slice 2's push pins. The north strip over
+slices 1 and 2 holds the load ports' 172 buffers and 14 repair and hold cells.
+
+On runs/013 placement also took the ingress's credit-limit table
+(``u_ingress.u_table``, 2,048 registers and 256 clock gates with their read
+multiplexer) through the same gap: 2,143 cells stood in the channel and 3,603 in
+the north strip's centre, and the channel carried 35 mm of vertical wire, about
+four fifths of it the table's. The table's paths have 268 ps of setup slack or
+more, so placement is free to put it anywhere the guides leave room. On
+runs/015, from a synthesized netlist that differs in a few nets, the table stands
+in the lower band of the south strip (x 73 to 472 um, y 1 to 40 um) without any
+guide. A guide that held it west of the ingress (x 50 to 150 um) failed global
+routing instead: 4,652 nets had to cross x = 147.6 um, where the strip gives
+3,152 tracks (runs/015). The table therefore has no guide, and a placement that
+takes it into the channel again is legal but should be read as the cause if the
+channel's routing or the north strip's clock becomes crowded.
 
 The south strip carries the long horizontal buses on M4 and M6. The first plan
 counted about 970 wires running toward the centre across the section under
@@ -588,7 +609,8 @@ stand in these windows, each sink counted at its mean arrival from the
      - within about 35 ps of the mean
 
 The cap of 600 ps is the windows' upper edge, held by the same mean arrival, and
-skew across both levels stays at or below 100 ps. The late arrival, with the 5%
+skew across both levels stays at or below 100 ps. The layout aims every sink
+under 590 ps, so that the cluster keeps 10 ps of the cap for its own changes. The late arrival, with the 5%
 derate on the whole clock path, stands about 7% over the mean arrival at SS on
 this tree, so a cap on it would leave the port registers a window of 550 to
 about 560 ps. The clock report gives it beside the mean, and the ports' timing

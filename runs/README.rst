@@ -256,6 +256,63 @@ its count of placed cells.
      - 0
      - 62,242
      - 10,020
+   * - 015
+     - 7f2cb15 and a change
+     - top, try 1
+     - closing stage on runs/013's routed tree, no hold repair on the global
+       routes
+     - +20.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 54,538
+     - 9,367
+   * - 015
+     - 7f2cb15 and a change
+     - top, try 6
+     - global route failed: credit-limit table held west of the ingress
+     - not read
+     - not read
+     - not read
+     - 4,652 nets across 3,152 tracks
+     -
+     - not read
+     - not read
+   * - 015
+     - 0fe35d9
+     - top, try 5
+     - closing stage: hold on extracted wires alone, trims in the window stage
+     - +21.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 51,742
+     - 8,957
+   * - 015
+     - 736e363
+     - slice, release run
+     - whole sign-off with ``--release``, SIGNOFF PASS
+     - +156.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 34,134
+     - 7,155
+   * - 015
+     - c0baa98
+     - top, try 7
+     - record run of the sign-off (slack, size, placement, routing, power,
+       exceptions, sdc)
+     - +20.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 55,349
+     - 9,352
 
 Records
 =======
@@ -292,3 +349,7 @@ Records
   hold-buffer share it cost, and the release run of that layout.
 - `014 <014-mutant-tests.rst>`_: a proof of slice mutant 1, the FIFO check that
   catches top mutant 15, and a bounded check of slice mutant 108.
+- `015 <015-margin-recovery.rst>`_: the top's cells counted by stage and
+  purpose, hold repaired on extracted wires alone, a derived minimum input
+  budget, the slice's SRAM clocks, trims in the window stage, the middle
+  channel, and the release run of that layout.

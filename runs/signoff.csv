@@ -23,16 +23,16 @@ psb_top,bench_newline_gbps,20.853
 psb_top,bench_push_gbps,28.803
 psb_top,bench_window_end_ns,5970.5
 psb_top,bench_window_start_ns,2637.5
-psb_top,cell_area_um2,8956.54
+psb_top,cell_area_um2,9352.31
 psb_top,core_area_um2,150740
 psb_top,die_area_um2,151664
 psb_top,excepted_endpoints,960
 psb_top,exceptions,14
-psb_top,hold_slack_ns,0.009601
+psb_top,hold_slack_ns,0.010084
 psb_top,max_delays_ns,8
 psb_top,period_ns,1.111
-psb_top,power_mw,253.798
-psb_top,setup_slack_ns,0.023422
+psb_top,power_mw,252.693
+psb_top,setup_slack_ns,0.020229
 psb_top,synth_cells,36740
 psb_top,timed_endpoints,77618
-psb_top,wire_length_um,1.27011e+06
+psb_top,wire_length_um,1.27959e+06
