@@ -307,27 +307,72 @@ centre the 172 load port buffers and 14 repair and hold cells.
 Release run
 ===========
 
-``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 736e363, with
-``build/`` empty, gave **SIGNOFF PASS psb_slice** (29 checks, record 20 of 20;
-excerpt ``reports/psb_slice_015.txt``). The slice's inputs are the same at commit
-c0baa98. The top's part was stopped during routing: the early check of the same
-commit in CI had failed the sign-off's ``sdc`` check on the 20 ps input budget, so
-the top's sign-off would have failed. The top's release run of try 7 has not been
-made. ``signoff run signoff/psb_top.toml --record --only
-slack,size,placement,routing,power,goals,exceptions,constrained,sdc`` on try 7,
-with the slice's release run in ``build/signoff/psb_slice``, wrote the top's
-figures into ``runs/signoff.csv``: setup +20.229 ps, hold +10.084 ps, cell area
-9,352.3 um2, power 252.69 mW with the four slices, 36,740 synthesized cells, and
-the ``sdc`` check passed. That run ends in SIGNOFF FAIL on ``goals``, whose bench
-figures only a run with the bench measures. An earlier record run on try 5 had no
-passing slice run beside it and read 43.8 mW, the top's own cells and SRAMs
-alone. The excerpt of the record run of try 7 is
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit a322c30, with
+``build/`` empty, built both levels from synthesis to GDS and gave **SIGNOFF PASS
+psb_slice** (29 checks, record 20 of 20) and **SIGNOFF PASS psb_top** (30 checks,
+record 21 of 21), and every own check and its self-test passed (``signoff: every
+part ran, and none failed``). The whole run took 1 h 45 min: the top's routing
+stage 1,018 s, its window stage 942 s and its closing stage 771 s, the top's
+sign-off about 46 minutes. The top's final DEF and closing-stage database have
+the same MD5 as those of try 7, so the figures of the sections above are those
+of the release run; the clock report and the flat timing in ``reports/`` were
+written by this run again and differ from try 7's only in their headers.
+
+The top's sign-off figures, from ``reports/psb_top_015.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run, commit a322c30
+     - Limit
+   * - setup at SS, ``func``
+     - +20.2 ps (``cons1_pop_ready`` to a pop buffer's token register)
+     - at least 0
+   * - hold at FF, ``func`` and ``shift``
+     - +10.1 ps
+     - at least 0
+   * - port skew at SS, ``core_clk``
+     - 28.7 ps, 0 of 13,784 port registers over
+     - at most 55.6 ps
+   * - clock slew at TT
+     - 48.8 ps
+     - at most 60 ps
+   * - static IR drop
+     - VSS 1.86%, VDD 1.43%, at ``u_slice2``
+     - at most 2.2%
+   * - power, steady window of the sustained workload
+     - 252.7 mW with the four slices at 52.16 mW each
+     - stated
+   * - routing, DRC deck, LVS by tracing
+     - 0 violations, 0 opens, 0 shorts; the deck ran on 318 of the die's 1,586
+       windows, and its 262,821 markers lie in 15 rules that stock blocks break
+       too, which the sign-off does not judge
+     - none
+   * - mutants of the sign-off's draw
+     - 93.3% caught (28 of 30), control logic 100%; top 7 and top 15 survive
+     - check passed
+
+The slice's excerpt is ``reports/psb_slice_015.txt`` (setup +156.3 ps at SS, hold
++7.6 ps at FF, power 52.16 mW, IR drop 0.759%). The hand-off manifests of both
+levels are ``reports/handoff_psb_slice_015.txt`` and
+``reports/handoff_psb_top_015.txt`` (``make handoff`` in the same checkout).
+
+Before it, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+736e363 gave SIGNOFF PASS psb_slice, and its top part was stopped during
+routing: the early check of the same commit in CI had failed the sign-off's
+``sdc`` check on the 20 ps input budget. ``signoff run signoff/psb_top.toml
+--record --only slack,size,placement,routing,power,goals,exceptions,constrained,sdc``
+on try 7, with that slice run in ``build/signoff/psb_slice``, wrote the top's
+figures into ``runs/signoff.csv`` (setup +20.229 ps, hold +10.084 ps, cell area
+9,352.3 um2, power 252.69 mW, 36,740 synthesized cells); the release run matched
+them. An earlier record run on try 5 had no passing slice run beside it and read
+43.8 mW, the top's own cells and SRAMs alone. The excerpt of the record run is
 ``reports/psb_top_015_record.txt``.
 
 Left
 ====
 
-- The top's release run of try 7, and its record in ``runs/signoff.csv``.
 - The tree stage's trunk and leaf buffers are set on the placement estimate, which
   stood 39 ps over the routed tree on runs/013. The window stage trims what they
   leave; a tree built to the windows before routing was not tried.

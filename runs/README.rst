@@ -299,13 +299,36 @@ its count of placed cells.
      - +7.6
      - 0
      - 0
-     - 34,134
+     - 41,917
      - 7,155
    * - 015
      - c0baa98
      - top, try 7
      - record run of the sign-off (slack, size, placement, routing, power,
        exceptions, sdc)
+     - +20.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 55,349
+     - 9,352
+   * - 015
+     - a322c30
+     - slice, release run
+     - whole sign-off with ``--release`` in a clean checkout, SIGNOFF PASS
+     - +156.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 41,917
+     - 7,155
+   * - 015
+     - a322c30
+     - top, release run
+     - whole sign-off with ``--release`` in a clean checkout, SIGNOFF PASS;
+       same DEF as try 7
      - +20.2
      - 0
      - +10.1
