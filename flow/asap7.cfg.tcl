@@ -98,3 +98,25 @@ foreach tag $vt_flavours {
 # pop paths where the flow's repairs, on their own extraction, saw none over.
 set repair_slew_margin 20
 set repair_cap_margin 10
+
+# Spare cells (flow/spares.tcl)
+# One mix in every cluster, for the changes that the control logic would take after
+# tape-out: inverters, NAND and NOR for enables and terms, an AOI and an OAI for a
+# two-way select or a wider term, an XOR for a count or compare bit, a buffer, and two
+# scan flops of the kind that the registers use, for a state or pipeline bit. Every
+# few clusters add a clock gate of the kind that synthesis puts in. All are LVT, as
+# the flops and most logic are, and all inputs are tied low by the cluster's tie cell.
+set spare_mix {
+  inv INVx2_ASAP7_75t_L 2
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2 NOR2x1_ASAP7_75t_L 2
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  oai22 OAI22x1_ASAP7_75t_L 1
+  xor2 XOR2x2_ASAP7_75t_L 1
+  buf BUFx2_ASAP7_75t_L 1
+  flop SDFHx1_ASAP7_75t_L 2
+}
+set spare_clock_gate ICGx2_ASAP7_75t_L
+set spare_gate_every 3
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_flop_clock_pin CLK

@@ -366,6 +366,17 @@ if {[info exists clock_trunk_target]} {
 
 # Scan chains in clock leaf order
 source flow/scan_reorder.tcl
+
+# Keep the spare flops from the repairs, now that the tree has taken them as sinks
+# (flow/spares.tcl)
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flops kept from the repairs"
 global_connect
 detailed_placement
 

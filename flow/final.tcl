@@ -136,6 +136,9 @@ foreach net {VDD VSS} {
 write_def $final_dir/$design.def
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $final_dir/$design.v
 
+# Spare map, with the hardened blocks' spares at their places
+source flow/spare_map.tcl
+
 # Inputs of the GDS merge
 set manifest [open $final_dir/$design.gds_inputs w]
 puts $manifest "tech $layer_map_tech"

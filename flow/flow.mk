@@ -11,6 +11,8 @@ BLOCK_VIEWS_psb_slice :=
 BLOCK_VIEWS_psb_top := $(SLICE_VIEWS)
 BLOCK_LIBS_psb_slice :=
 BLOCK_LIBS_psb_top := $(SLICE_BUILD)/abstract/psb_slice_SS.lib
+BLOCK_SPARE_MAPS_psb_slice :=
+BLOCK_SPARE_MAPS_psb_top := $(SLICE_BUILD)/final/psb_slice_spares.txt
 
 # Stamp of a stage's inputs, rewritten only when their content changes, so a stage
 # runs again for new content and never for a new date alone
@@ -59,7 +61,7 @@ $(BUILD)/$(1)/pdn.inputs: $(BUILD)/$(1)/floorplan.odb flow/pdn.tcl flow/$(1).cfg
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.inputs
 	$$(call run_step,$(1),pdn,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/pdn.tcl)
 
-$(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) FORCE
+$(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/pdn.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) FORCE
 	$$(stamp_inputs)
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
@@ -84,11 +86,11 @@ $(BUILD)/$(1)/eco.inputs: $(ECO_START_$(1)) flow/eco.tcl flow/eco_common.tcl flo
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.inputs
 	$$(call run_step,$(1),eco,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/eco.tcl)
 
-$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/eco.odb flow/final.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/eco.odb flow/final.tcl flow/spare_map.tcl $(BLOCK_SPARE_MAPS_$(1)) flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 # The layout, netlist and parasitics of a level, and its clock and timing reports
-$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v &: $(BUILD)/$(1)/final.inputs
+$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1)_spares.txt &: $(BUILD)/$(1)/final.inputs
 	$$(call run_step,$(1),final,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/final.tcl)
 
 $(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/final/$(1).def scripts/merge_gds.py $(GDS_BLOCKS_$(1)) FORCE
@@ -190,7 +192,7 @@ check-floorplan-bad: $(SLICE_BUILD)/place.odb
 	done
 
 # Hand-off views of a level: layout, abstract, timing view at each corner, netlist,
-# parasitics and constraints, copied together with a list of their checksums
+# parasitics, constraints and spare map, copied together with a list of their checksums
 # $(1) level
 define handoff_views
 handoff-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/abstract/$(1).lef scripts/handoff_manifest.py
@@ -198,9 +200,9 @@ handoff-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/abstract/$(1).lef scrip
 	@mkdir -p $(BUILD)/handoff/$(1)
 	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef \
 	  $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) \
-	  constraints/$(1).sdc $(BUILD)/handoff/$(1)/
+	  constraints/$(1).sdc $(BUILD)/$(1)/final/$(1)_spares.txt $(BUILD)/handoff/$(1)/
 	python3 scripts/handoff_manifest.py --level $(1) --output $(BUILD)/handoff/$(1)/MANIFEST.txt \
-	  $$(addprefix $(BUILD)/handoff/$(1)/,$(1).gds $(1).lef $$(foreach corner,SS TT FF,$(1)_$$(corner).lib) $(1).v $(1).spef $(1).sdc)
+	  $$(addprefix $(BUILD)/handoff/$(1)/,$(1).gds $(1).lef $$(foreach corner,SS TT FF,$(1)_$$(corner).lib) $(1).v $(1).spef $(1).sdc $(1)_spares.txt)
 	@echo "handoff-$(1): views in $(BUILD)/handoff/$(1)"
 endef
 $(eval $(call handoff_views,psb_slice))
@@ -221,6 +223,21 @@ image-top: $(TOP_BUILD)/final/psb_top.def $(TOP_BUILD)/place.odb
 	DESIGN=psb_top DEF_FILE=$(TOP_BUILD)/final/psb_top.def IMAGE_FILE=$(TOP_BUILD)/psb_top_routed_channels.png \
 	  IMAGE_AREA="$(CHANNEL_AREA)" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
 .PHONY: image-top
+
+# Pictures of the placed levels with their spare clusters framed in red: the slice's,
+# and the top's with its credit table in blue and the slices' spares, from the top's
+# spare map, in yellow frames (scripts/spare_picture.py)
+KIT_LEF_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
+SPARE_PICTURE_LEFS := $(foreach tag,L SL,--lef $(KIT_LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+image-spares: $(SLICE_BUILD)/place.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/final/psb_top_spares.txt
+	python3 scripts/spare_picture.py --def $(SLICE_BUILD)/psb_slice.placed.def $(SPARE_PICTURE_LEFS) \
+	  --lef $(KIT_LEF_DIR)/fakeram_256x128.lef --lef $(KIT_LEF_DIR)/fakeram7_64x28.lef \
+	  --mark 'spare_*=red' --scale 6 --out $(SLICE_BUILD)/psb_slice_placed_spares.png
+	python3 scripts/spare_picture.py --def $(TOP_BUILD)/psb_top.placed.def $(SPARE_PICTURE_LEFS) \
+	  --lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef --lef $(SLICE_BUILD)/abstract/psb_slice.lef \
+	  --mark 'spare_*=red' --mark 'u_ingress.u_table.*=blue' --map $(TOP_BUILD)/final/psb_top_spares.txt \
+	  --scale 4 --out $(TOP_BUILD)/psb_top_placed_spares.png
+.PHONY: image-spares
 
 # Targets by level
 synth-slice: $(SLICE_BUILD)/synth/psb_slice.v

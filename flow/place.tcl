@@ -16,6 +16,9 @@ foreach guide $place_guides {
   placement_group $block $guide
 }
 
+# Spare cell clusters, fixed before the logic is placed
+source flow/spares.tcl
+
 # First placement, for the chains
 global_placement -density $place_density
 
@@ -87,7 +90,7 @@ if {[info exists column_pins]} {
   # Take the room that placed cells already hold in those rows
   set taken [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} continue
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER} && ![string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
     foreach band_row $band_rows {
       set row_y [lindex $band_row 0]
@@ -217,6 +220,41 @@ detailed_placement
 check_placement
 global_connect
 estimate_parasitics -placement
+
+# Units held to a region of the floorplan, where the level names them
+# The stage stops where more than the allowed share of a unit's registers and clock
+# gates stand outside its box.
+if {[info exists place_zone_checks]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach zone $place_zone_checks {
+    lassign $zone name pattern x0 y0 x1 y1 share_max
+    set members 0
+    set outside {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+      if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+      incr members
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+        lappend outside [format "%s at %.1f %.1f" [$inst getName] $x $y]
+      }
+    }
+    if {!$members} {
+      error "place: the region check $name matches no register"
+    }
+    set share [expr {100.0 * [llength $outside] / $members}]
+    puts [format "place: %s, %d of %d registers and clock gates outside %.1f %.1f %.1f %.1f um (%.2f%%, at most %.1f%%)" \
+      $name [llength $outside] $members $x0 $y0 $x1 $y1 $share $share_max]
+    foreach line [lrange $outside 0 9] {
+      puts "place:   $line"
+    }
+    if {$share > $share_max} {
+      error "place: $name stands outside its region"
+    }
+  }
+}
 
 # Timing at SS
 set timing_report $build_dir/reports/place_timing.rpt

@@ -47,6 +47,22 @@ dict set macro_slots fakeram7_64x28 [list \
 # south half by itself, between the push pins and the data SRAMs.
 set place_regions {}
 
+# Spare cells
+# Clusters over the logic region: a grid of six by five under the tag SRAMs, and three
+# up each channel between the data SRAMs. At this pitch every cell lies within about
+# 17 um of a cluster, and the spares take about 1% of the cell area.
+set core_top [expr {$die_height - $core_margin}]
+set logic_top [expr {$core_top - $tag_drop - $tag_height - $macro_halo}]
+set channel_bottom [expr {$core_top - $tag_drop - $tag_height}]
+set spare_clock_port core_clk
+set spare_areas [list \
+  [list $core_margin $core_margin [expr {$die_width - $core_margin}] $logic_top 6 5] \
+  [list [expr {$core_margin + $data_width}] $channel_bottom [expr {$core_margin + $data_pair}] $core_top 1 3] \
+  [list [expr {$core_margin + $data_pair + $data_width}] $channel_bottom \
+    [expr {$die_width - $core_margin - $data_pair - $data_width}] $core_top 1 3] \
+  [list [expr {$die_width - $core_margin - $data_pair}] $channel_bottom \
+    [expr {$die_width - $core_margin - $data_width}] $core_top 1 3]]
+
 # Pins
 # Each group lists port patterns, a direction (any, input or output), an edge and a
 # stretch of it in um. The reset and test pins stand beside the clock pin, nearest the

@@ -81,6 +81,41 @@ foreach n {0 1 2 3} span $entry_spans {
     [expr {$x0 + $from}] 36.0 [expr {$x0 + $to}] [expr {$south_strip - 1.0}]]
 }
 
+# Spare cells
+# Clusters in every part of the die that holds the top's own cells: two rows of 13 in
+# the south strip, a row of 12 in the north strip, and four up each channel and edge
+# strip. At this pitch every cell lies within about 28 um of a cluster, and the spares
+# take about 1% of the top's cell area. A cluster whose centre falls on a descriptor
+# SRAM stands at the nearest free rows (flow/spares.tcl).
+set spare_clock_port core_clk
+set block_spare_maps [dict create psb_slice [file join [file dirname $build_dir] psb_slice final psb_slice_spares.txt]]
+set slices_bottom $south_strip
+set slices_top [expr {$south_strip + $slice_height}]
+set spare_areas [list \
+  [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$slices_bottom - $macro_halo}] 13 2] \
+  [list $core_margin [expr {$slices_top + $macro_halo}] [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}] 12 1] \
+  [list $core_margin $slices_bottom $edge_strip $slices_top 1 4] \
+  [list [expr {$die_width - $edge_strip}] $slices_bottom [expr {$die_width - $core_margin}] $slices_top 1 4]]
+foreach n {1 2 3} {
+  set x0 [expr {$edge_strip + $n * $slice_pitch - $channel}]
+  lappend spare_areas [list $x0 $slices_bottom [expr {$x0 + $channel}] $slices_top 1 4]
+}
+
+# The credit table (its limit store of 2,048 registers behind 256 clock gates, written
+# from the register ring, and its 2,048 counters) stands in the south strip: the
+# limits in the lower band under slice 0, between the ring's west ports and the
+# ingress, and the counters' banks east of the mesh pins. Global placement puts it
+# there by itself, as on runs/015; on runs/013, from a netlist a few nets apart, the
+# limits went into the middle channel and the north strip, where their read paths
+# cross a slice. A guide box over the limits' place (x 62 to 140 um, y 1 to 34 um)
+# kept every other cell out of it, among them the limits' own read multiplexers, and
+# pushed about 1,200 more cells into the middle channel, where global routing then
+# overflowed by up to 183% (runs/016, try 1). So the placement stage checks the region
+# instead, and stops where more than the given share of the table's registers and
+# clock gates stand outside it: a name, a pattern, a box in um and a share in percent.
+set place_zone_checks [list [list credit_table "u_ingress.u_table.*" \
+  $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$south_strip - $macro_halo}] 1.0]]
+
 # Pins
 # Each consumer's load ports stand exactly above the slice pins they feed, with their
 # buffers in the same columns in the north strip. Its pop ports stand at the end of its

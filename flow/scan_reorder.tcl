@@ -41,6 +41,8 @@ set next [dict create]
 set first [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  # Spare flops are on no chain (flow/spares.tcl)
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDF* $master]} {
     set input [[$inst findITerm SI] getNet]
   } elseif {[string match DLL* $master]} {
@@ -127,13 +129,14 @@ foreach port_name [lsort -dictionary [dict keys $first]] {
 close $report
 puts "scan reorder: hops between clock leaves $total_before as stitched, $total_after reordered"
 
-# Remove buffers and inverters left driving nothing
+# Remove buffers and inverters left driving nothing, the spare cells aside
 set removed 0
 set changed 1
 while {$changed} {
   set changed 0
   foreach inst [$block getInsts] {
     if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set out_net [[$inst findITerm Y] getNet]
     if {$out_net ne "NULL" && ([llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]])} continue
     foreach iterm [$inst getITerms] {

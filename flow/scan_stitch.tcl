@@ -54,6 +54,8 @@ proc clock_root {iterm} {
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  # Spare flops stay off the chains, their scan pins tied (flow/spares.tcl)
+  if {[string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [clock_root [$inst findITerm CLK]]]
 }

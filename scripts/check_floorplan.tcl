@@ -398,12 +398,33 @@ for {set c 0} {$c < [dict get $target chains]} {incr c} {
   }
   lappend lengths $length
 }
+# Every scan flop is on a chain but the spare flops, which stay off them with their scan
+# pins tied low (flow/spares.tcl)
 set off_chain {}
+set spare_flops 0
+set spares_on_chain {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    if {[dict exists $on_chain [$inst getName]]} {
+      lappend spares_on_chain [$inst getName]
+    }
+    foreach pin {SI SE D} {
+      set net [[$inst findITerm $pin] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        lappend spares_on_chain "[$inst getName]/$pin untied"
+      }
+    }
+    continue
+  }
+  if {![dict exists $on_chain [$inst getName]]} {
     lappend off_chain [$inst getName]
   }
 }
+result chains:spares_off [expr {![llength $spares_on_chain]}] \
+  "$spare_flops spare flops, [llength $spares_on_chain] on a chain or with a scan pin untied [lrange $spares_on_chain 0 3]"
 result chains:traced [expr {![llength $chain_faults]}] "lengths $lengths [lrange $chain_faults 0 3]"
 result chains:complete [expr {![llength $off_chain] && [dict size $on_chain] > 0}] \
   "[dict size $on_chain] scan flops on chains, [llength $off_chain] off them [lrange $off_chain 0 3]"
