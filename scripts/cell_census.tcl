@@ -14,6 +14,7 @@ set classes {
   repair "setup, slew and load repair"
   hold "hold buffers"
   lockups "scan lockup latches"
+  spares "spare cells, tie cells included"
 }
 set sources {
   input_port "from an input port"
@@ -26,6 +27,9 @@ set sources {
 proc purpose {inst} {
   set master [[$inst getMaster] getName]
   set name [lindex [split [$inst getName] /] end]
+  if {[string match spare_* $name]} {
+    return spares
+  }
   if {[is_hold $inst]} {
     return hold
   }

@@ -18,6 +18,7 @@ VIEWS = {
     "netlist": ".v",
     "SPEF": ".spef",
     "SDC": ".sdc",
+    "spare map": "_spares.txt",
 }
 
 parser = argparse.ArgumentParser(description="Write the checksums of a level's hand-off files.")

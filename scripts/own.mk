@@ -11,6 +11,8 @@ OWN_SLICE_LEF ?= $(BUILD)/psb_slice/abstract/psb_slice.lef
 OWN_TOP_DEF ?= $(BUILD)/psb_top/final/psb_top.def
 OWN_TOP_NETLIST ?= $(BUILD)/psb_top/final/psb_top.v
 OWN_TOP_SPEF ?= $(BUILD)/psb_top/final/psb_top.spef
+OWN_SLICE_MAP ?= $(BUILD)/psb_slice/final/psb_slice_spares.txt
+OWN_TOP_MAP ?= $(BUILD)/psb_top/final/psb_top_spares.txt
 OWN_INPUTS = SLICE_DEF=$(OWN_SLICE_DEF) SLICE_NETLIST=$(OWN_SLICE_NETLIST) SLICE_SPEF=$(OWN_SLICE_SPEF) \
   SLICE_LEF=$(OWN_SLICE_LEF) TOP_DEF=$(OWN_TOP_DEF) TOP_NETLIST=$(OWN_TOP_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF)
 
@@ -99,6 +101,30 @@ own-floorplan:
 	echo "own-floorplan: report in $(OWN_BUILD)/floorplan_figures.txt"; \
 	exit $$failed
 
+# Spare cells of each level: the spares of each stage's database listed, then the final
+# layout and the spare map judged against them
+OWN_SPARE_STAGES_psb_slice := place cts route eco
+OWN_SPARE_STAGES_psb_top := place cts route window eco
+own-spares:
+	@mkdir -p $(OWN_BUILD)/logs
+	@$(OWN_SHELL) failed=0; \
+	for level in psb_slice psb_top; do \
+	  case $$level in psb_slice) stages="$(OWN_SPARE_STAGES_psb_slice)"; map=$(OWN_SLICE_MAP) ;; \
+	    *) stages="$(OWN_SPARE_STAGES_psb_top)"; map=$(OWN_TOP_MAP) ;; esac; \
+	  listed=1; \
+	  for stage in $$stages; do \
+	    BUILD_DIR=$(BUILD)/$$level STAGE=$$stage OUTPUT=$(OWN_BUILD)/spares/$$level/$$stage.txt \
+	      $(PNR) scripts/spare_stage.tcl > $(OWN_BUILD)/logs/spares_$${level}_$$stage.log 2>&1 || \
+	      { grep -h '^FAIL' $(OWN_BUILD)/logs/spares_$${level}_$$stage.log; echo "spares_$$level: FAILED at $$stage"; listed=0; }; \
+	  done; \
+	  [ $$listed -eq 1 ] || { failed=1; continue; }; \
+	  own_run spares_$$level '^spare_report: PASS$$' env $(OWN_INPUTS) LEVEL=$$level MAP=$$map SLICE_MAP=$(OWN_SLICE_MAP) \
+	    STAGE_DIR=$(OWN_BUILD)/spares/$$level STAGES="$$stages" REPORT=$(OWN_BUILD)/spare_report.txt \
+	    $(PNR) scripts/spare_report.tcl || failed=1; \
+	done; \
+	echo "own-spares: report in $(OWN_BUILD)/spare_report.txt"; \
+	exit $$failed
+
 # Cell models made from the kit's Liberty
 $(OWN_CELL_MODELS): scripts/cell_models.tcl flow/asap7.cfg.tcl
 	@mkdir -p $(@D)
@@ -106,8 +132,9 @@ $(OWN_CELL_MODELS): scripts/cell_models.tcl flow/asap7.cfg.tcl
 
 # Scan shift through every chain: the slice's eight, then the top's 36 with the slices'
 # Each chain must return its pattern, and the chains together must hold every flop of the
-# netlist, scan flop or not.
-OWN_SCAN_FLOPS = grep -c -E '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ '
+# netlist, scan flop or not, but the spare flops, which stay off the chains (the spare
+# report checks their tied scan pins).
+OWN_SCAN_FLOPS = awk '/^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ / && $$2 !~ /^spare_/ { n++ } END { print n + 0 }'
 own-scan: $(OWN_CELL_MODELS)
 	@mkdir -p $(OWN_BUILD)/logs
 	@$(OWN_SHELL) failed=0; \
@@ -137,7 +164,7 @@ own-xprop: $(OWN_CELL_MODELS)
 	exit $$failed
 
 # Every check, each run whatever the others gave
-OWN_CHECKS := own-clock own-flat own-shares own-floorplan own-scan own-xprop
+OWN_CHECKS := own-clock own-flat own-shares own-floorplan own-spares own-scan own-xprop
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -149,6 +176,10 @@ own-checks:
 # Each check on a bad input, which it must fail
 # The bad settings, targets, constraints and netlist are edited copies of the real ones.
 OWN_BAD := $(OWN_BUILD)/bad
+# The top's spare cluster that the spare report's self-test takes out of the map: the
+# second up the channel between slices 0 and 1, whose cells then lie over 30 um from
+# any other cluster
+OWN_BAD_SPARE_CLUSTER := 47
 own-selftest: $(OWN_CELL_MODELS)
 	@mkdir -p $(OWN_BUILD)/logs $(OWN_BAD)
 	@$(OWN_SHELL) failed=0; \
@@ -160,7 +191,8 @@ own-selftest: $(OWN_CELL_MODELS)
 	    -e 's/^set partition_utilization_pct .*/set partition_utilization_pct 40.0/' scripts/targets.tcl > $(OWN_BAD)/targets.tcl; \
 	sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(OWN_SLICE_NETLIST) > $(OWN_BAD)/broken_chain.v; \
 	{ cat scripts/targets.tcl; echo 'set port_register_window_ps {600.0 550.0}'; echo 'set flat_insertion_max_ps 500.0'; } > $(OWN_BAD)/window_targets.tcl; \
-	for pair in "$(OWN_BAD)/stated.cfg.tcl flow/psb_slice.cfg.tcl" "$(OWN_BAD)/period.sdc constraints/psb_top.sdc" \
+	grep -v '^spare_$(OWN_BAD_SPARE_CLUSTER)_' $(OWN_TOP_MAP) > $(OWN_BAD)/one_cluster_out_spares.txt; \
+	for pair in "$(OWN_BAD)/one_cluster_out_spares.txt $(OWN_TOP_MAP)" "$(OWN_BAD)/stated.cfg.tcl flow/psb_slice.cfg.tcl" "$(OWN_BAD)/period.sdc constraints/psb_top.sdc" \
 	            "$(OWN_BAD)/targets.tcl scripts/targets.tcl" "$(OWN_BAD)/broken_chain.v $(OWN_SLICE_NETLIST)"; do \
 	  if cmp -s $$pair; then echo "own-selftest: the edit of $${pair#* } changed nothing"; exit 1; fi; \
 	done; \
@@ -188,9 +220,12 @@ own-selftest: $(OWN_CELL_MODELS)
 	own_fails scan_broken '^scan: chain [0-9]+ FAIL' $(NETLIST_SIM) $(NETLIST_SIM_TOP) psb_slice_scan_tb $(OWN_MODELS) \
 	  $(OWN_BAD)/broken_chain.v tests/scan/psb_scan_checker.sv tests/scan/psb_slice_scan_tb.sv \
 	  +flops=$$($(OWN_SCAN_FLOPS) $(OWN_SLICE_NETLIST)) || failed=1; \
+	own_fails spares_cluster_out '^FAIL distance:psb_top' env $(OWN_INPUTS) LEVEL=psb_top MAP=$(OWN_BAD)/one_cluster_out_spares.txt \
+	  SLICE_MAP=$(OWN_SLICE_MAP) STAGE_DIR=$(OWN_BUILD)/spares/psb_top STAGES="$(OWN_SPARE_STAGES_psb_top)" \
+	  REPORT=$(OWN_BAD)/spare_report.txt $(PNR) scripts/spare_report.tcl || failed=1; \
 	own_fails xprop_no_reset '^XPROP FAIL' $(NETLIST_SIM) $(NETLIST_SIM_TOP) psb_xprop_tb $(OWN_MODELS) \
 	  $(OWN_SLICE_NETLIST) $(OWN_TOP_NETLIST) tests/xprop/psb_xprop_tb.sv +test=no_reset || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "own-selftest: FAIL"; exit 1; fi; \
 	echo "own-selftest: every check failed on its bad input"
 
-.PHONY: own-clock own-flat own-shares own-floorplan own-scan own-xprop own-checks own-selftest
+.PHONY: own-clock own-flat own-shares own-floorplan own-spares own-scan own-xprop own-checks own-selftest

@@ -24,3 +24,10 @@ set slvt_cells_max_pct 28.0
 set partition_utilization_pct 54.0
 set partition_utilization_tolerance_pct 1.0
 set channel_width_max_um 12.0
+
+# Spare cells
+# The spares take about 1% of each level's standard-cell area, and at least 0.8%, and
+# every other standard cell lies within 30 um of a cluster.
+set spare_area_aim_pct 1.0
+set spare_area_min_pct 0.8
+set spare_distance_max_um 30.0
