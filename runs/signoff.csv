@@ -5,18 +5,18 @@ psb_slice,bench_newline_gbps,20.853
 psb_slice,bench_push_gbps,28.803
 psb_slice,bench_window_end_ns,5970.5
 psb_slice,bench_window_start_ns,2637.5
-psb_slice,cell_area_um2,7154.65
+psb_slice,cell_area_um2,7237.77
 psb_slice,core_area_um2,24332
 psb_slice,die_area_um2,24680.7
 psb_slice,excepted_endpoints,0
 psb_slice,exceptions,2
-psb_slice,hold_slack_ns,0.007617
+psb_slice,hold_slack_ns,0.00939
 psb_slice,period_ns,1.111
-psb_slice,power_mw,52.1599
-psb_slice,setup_slack_ns,0.156265
+psb_slice,power_mw,52.346
+psb_slice,setup_slack_ns,0.124552
 psb_slice,synth_cells,34143
 psb_slice,timed_endpoints,57157
-psb_slice,wire_length_um,483570
+psb_slice,wire_length_um,487436
 psb_top,bench_load_hit_cycles,5
 psb_top,bench_mesh_out_pct,50
 psb_top,bench_newline_gbps,20.853
