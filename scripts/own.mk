@@ -177,9 +177,12 @@ own-checks:
 # The bad settings, targets, constraints and netlist are edited copies of the real ones.
 OWN_BAD := $(OWN_BUILD)/bad
 # The top's spare cluster that the spare report's self-test takes out of the map: the
-# second up the channel between slices 0 and 1, whose cells then lie over 30 um from
-# any other cluster
-OWN_BAD_SPARE_CLUSTER := 47
+# one nearest this point in um, the second up the channel between slices 0 and 1,
+# whose cells then lie over 30 um from any other cluster
+OWN_BAD_SPARE_POINT := 153.5 126.3
+OWN_BAD_SPARE_CLUSTER = $$(awk -v px=$(word 1,$(OWN_BAD_SPARE_POINT)) -v py=$(word 2,$(OWN_BAD_SPARE_POINT)) \
+  '/^spare_/ { d = ($$3 - px) ^ 2 + ($$4 - py) ^ 2; if (best == "" || d < best) { best = d; name = $$1 } } \
+  END { split(name, part, "_"); print part[2] }' $(OWN_TOP_MAP))
 own-selftest: $(OWN_CELL_MODELS)
 	@mkdir -p $(OWN_BUILD)/logs $(OWN_BAD)
 	@$(OWN_SHELL) failed=0; \
@@ -191,7 +194,9 @@ own-selftest: $(OWN_CELL_MODELS)
 	    -e 's/^set partition_utilization_pct .*/set partition_utilization_pct 40.0/' scripts/targets.tcl > $(OWN_BAD)/targets.tcl; \
 	sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(OWN_SLICE_NETLIST) > $(OWN_BAD)/broken_chain.v; \
 	{ cat scripts/targets.tcl; echo 'set port_register_window_ps {600.0 550.0}'; echo 'set flat_insertion_max_ps 500.0'; } > $(OWN_BAD)/window_targets.tcl; \
-	grep -v '^spare_$(OWN_BAD_SPARE_CLUSTER)_' $(OWN_TOP_MAP) > $(OWN_BAD)/one_cluster_out_spares.txt; \
+	cluster=$(OWN_BAD_SPARE_CLUSTER); \
+	grep -v "^spare_$${cluster}_" $(OWN_TOP_MAP) > $(OWN_BAD)/one_cluster_out_spares.txt; \
+	echo "own-selftest: spare cluster $$cluster taken out of $(OWN_BAD)/one_cluster_out_spares.txt"; \
 	for pair in "$(OWN_BAD)/one_cluster_out_spares.txt $(OWN_TOP_MAP)" "$(OWN_BAD)/stated.cfg.tcl flow/psb_slice.cfg.tcl" "$(OWN_BAD)/period.sdc constraints/psb_top.sdc" \
 	            "$(OWN_BAD)/targets.tcl scripts/targets.tcl" "$(OWN_BAD)/broken_chain.v $(OWN_SLICE_NETLIST)"; do \
 	  if cmp -s $$pair; then echo "own-selftest: the edit of $${pair#* } changed nothing"; exit 1; fi; \
