@@ -47,51 +47,6 @@ if {$violations > 0} {
   puts "eco: $violations router violations after the further route"
 }
 
-# Signal nets that a violation report names
-proc violation_nets {block report} {
-  set names {}
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    foreach word [regexp -all -inline {net:\S+} $line] {
-      lappend names [string range $word 4 end]
-    }
-  }
-  close $file
-  set nets {}
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-# Route again from their global routes the signal nets of the violations that the
-# further route left, where the level asks for it
-# On runs/016 the last 25 violations stood at descriptor SRAM 1 (x 172 to 179 um), where
-# routing the wires that stood round them gave way no further, and each repair round
-# that met them there was undone.
-if {![info exists route_reroute_passes]} {
-  set route_reroute_passes 0
-}
-set block [ord::get_db_block]
-for {set pass 1} {$pass <= $route_reroute_passes && $violations > 0} {incr pass} {
-  set nets [violation_nets $block $build_dir/reports/eco_drc_route.rpt]
-  if {![llength $nets]} break
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  route_further $build_dir/reports/eco_route_drc.rpt $route_closure_seconds
-  set violations [route_violations $build_dir/reports/eco_drc_route.rpt]
-  puts "eco: reroute pass $pass, [llength $nets] nets of the violations routed again, $violations router violations left"
-}
-
 # Repair setup and hold on the extracted wires, each round routed and extracted again
 # The fillers make way for the repair's cells and fill the rows again after it.
 set extract_args [concat [list -ext_model_file $extraction_rules] $extraction_options]

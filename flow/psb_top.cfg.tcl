@@ -384,9 +384,6 @@ set eco_setup_margin 20
 # With hold repaired here alone, 12 ps kept leaves sign-off about 8 ps (runs/015).
 set eco_hold_margin 12
 set eco_close_narrow 1
-# Route the nets of the violations that the further route leaves again from their
-# global routes, up to three times (flow/eco.tcl)
-set route_reroute_passes 3
 # Clock fixes on the repaired top (flow/eco_clock.tcl), in two passes: a register that
 # launches into a path within the setup margin moves to an earlier leaf of its own
 # clock source within 30 um, and a leaf whose registers capture such paths gets buffers
