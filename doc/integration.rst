@@ -777,11 +777,41 @@ What the chip must guarantee
 - The cluster's clock reaches the neighbouring cores and the mesh router at
   600 ps at SS, the balance point that the block's port timing assumes.
 
+Spare cells and the spare map
+=============================
+
+Both levels carry clusters of spare cells in their base layers, for a
+functional fix after tape-out that changes the metal layers alone. The plan's
+Spare cells section gives the mix of a cluster and the spread. Every spare's
+inputs are tied low by its cluster's tie cell and its outputs are open; the
+spare flops are clocked by a nearby leaf of ``core_clk`` and are on no scan
+chain. None of them changes the block's function, ports or timing views.
+
+The spare map of a level, ``LEVEL_spares.txt`` in its hand-off, lists every
+spare cell with its instance name, its cell, the lower-left corner of its place
+in um and its orientation. The top's map also lists the spares of the four
+slices, under their instance names (``u_slice0/spare_07_nand2_1``) and at their
+places in the top. Its uses:
+
+- An ECO picks the spares nearest the logic it changes: the map gives their
+  names and places without a layout database.
+- A metal-only ECO keeps the base layers. It disconnects a spare's inputs from
+  the tie net and its outputs into the changed logic, and routes them in metal
+  alone. A change inside the slice changes all four copies, since each one is
+  the same hardened block.
+- After an ECO, the map of the start shows which spares remain free. A spare
+  that is not in the map, or stands elsewhere, is not one the base layers hold.
+
+The spare flops are timed as registers of ``core_clk`` in both modes, with
+their data tied, so they add sinks to the clock tree but no paths. Rewiring a
+spare flop's data or clock changes the timing of the level, which the ECO's
+own sign-off must then read.
+
 Hand-off
 ========
 
 ``make handoff`` writes each level's views to ``build/handoff/psb_slice`` and
 ``build/handoff/psb_top``: the GDS, the LEF abstract, Liberty at SS, TT and FF,
-the netlist, the SPEF and the SDC, with their checksums. The clock report comes
+the netlist, the SPEF, the SDC and the spare map, with their checksums. The clock report comes
 from ``make own-clock`` and the flat timing from ``make own-flat``, both under
 ``build/own/``.

@@ -509,11 +509,18 @@ four fifths of it the table's. The table's paths have 268 ps of setup slack or
 more, so placement is free to put it anywhere the guides leave room. On
 runs/015, from a synthesized netlist that differs in a few nets, the table stands
 in the lower band of the south strip (x 73 to 472 um, y 1 to 40 um) without any
-guide. A guide that held it west of the ingress (x 50 to 150 um) failed global
-routing instead: 4,652 nets had to cross x = 147.6 um, where the strip gives
-3,152 tracks (runs/015). The table therefore has no guide, and a placement that
-takes it into the channel again is legal but should be read as the cause if the
-channel's routing or the north strip's clock becomes crowded.
+guide: the limits under slice 0, between the ring's west ports and the ingress,
+and the four counter banks east of the mesh pins. A guide that held it west of
+the ingress (x 50 to 150 um) failed global routing instead: 4,652 nets had to
+cross x = 147.6 um, where the strip gives 3,152 tracks (runs/015). A guide box
+over the limits alone (x 62 to 140 um, y 1 to 34 um), where runs/015 had put
+them, kept every other cell out of the box, the limits' own read multiplexers
+among them, pushed about 1,200 more cells into the middle channel, and global
+routing overflowed by up to 183% at the channel's mouth (runs/016, try 1). The
+table's region is therefore the south strip, held by a check instead of a
+guide: the placement stage stops where more than 1% of the table's registers and
+clock gates stand outside the strip, so a placement that takes it into the
+channel again fails there, as a miss whose cause must be found.
 
 The south strip carries the long horizontal buses on M4 and M6. The first plan
 counted about 970 wires running toward the centre across the section under
@@ -832,6 +839,105 @@ placement and reordered leaf by leaf after the clock tree, and ``scan_out`` is 0
 in the RTL. A chain never ends on a synchronizer's first stage, and a lockup
 latch joins flops of the two clocks. The scan shift simulation runs every chain.
 
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a functional fix
+found after tape-out can be made in the metal layers alone. The slice's spares
+are part of the hardened slice, so all four copies carry them. The layout flow
+inserts them (``flow/spares.tcl``, at the start of placement), so the RTL and
+the synthesized netlists hold none.
+
+Each cluster holds one fixed mix, chosen for the changes that the block's
+control logic would take: a state bit or pipeline stage, an enable or a select,
+a counter or compare bit, and a gated clock for a new group of registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - Kind
+     - Cell
+     - In each cluster
+     - For
+   * - inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - polarity of a condition or an enable
+   * - NAND, NOR
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - enable and valid terms, state decode
+   * - AOI, OAI
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - a two-way select (with an inverter) or a wider term
+   * - XOR
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - a count, compare or parity bit
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - a repeater or a delay on a rewired net
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a state or pipeline bit; the kind that 99% of the registers use
+   * - clock gate
+     - ``ICGx2_ASAP7_75t_L``
+     - 1 in every third cluster
+     - a gated clock for new registers; the kind that synthesis puts in
+   * - tie cell
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds the cluster's inputs low
+
+All are LVT, like the flops and most of the logic. A cluster without its clock
+gate takes 1.76 um2 and with it 2.04 um2, in two rows: the tie cell, the flops
+and the clock gate in one, the gates in the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 16 30
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Area
+   * - slice
+     - 39: a grid of six by five over the logic under the tag SRAMs, and three
+       up each of the three channels between the data SRAMs
+     - 520
+     - 72.4 um2
+   * - top
+     - 58: two rows of 13 in the south strip, a row of 12 in the north strip,
+       and four up each channel and each edge strip
+     - 774
+     - 107.9 um2
+
+Their share of each level's standard-cell area, about 1%, and the largest
+distance from any other standard cell to a cluster, within 30 um, are measured
+on the routed levels by ``make own-spares`` (Figures from runs).
+
+The clusters are placed before the logic's global placement, each at the
+nearest free rows to its point of the grid, and fixed. The grid is set by the
+floorplan, not by where the logic lands, so that every part of a level that can
+hold logic has spares within reach, and the placer fits the logic around them.
+A cluster whose point falls on a macro or its halo moves to the nearest rows
+with room. Fixed cells stay where they are through every legalizing step, and
+the spare gates and tie cells are ``dont_touch`` from their insertion, so that
+no repair sizes, removes or buffers them.
+
+Every input is tied low through the cluster's own tie cell, and every output is
+left open. Each spare flop takes the level's clock, ``core_clk``, from the
+start, so that the clock tree hangs it on a nearby leaf and the sign-off times
+it; its data, scan input and scan enable are tied low, so no chain takes it and
+the scan stitching passes it over. The tree builder stops at a ``dont_touch``
+sink, so the flops become ``dont_touch`` only once the tree stands. The clock
+gate's clock pin is tied low with its other inputs: an ECO that uses it
+connects that pin to a leaf.
+
 Protocol models
 ===============
 
@@ -901,3 +1007,6 @@ and the run records give its values.
    * - static IR drop
      - sign-off of each level
      - 0.8% slice, 2.2% top
+   * - spare cells: share of cell area, farthest cell from a cluster
+     - spare report of each routed level (``make own-spares``)
+     - about 1%, at least 0.8%; at most 30 um
