@@ -336,6 +336,50 @@ its count of placed cells.
      - 0
      - 55,349
      - 9,352
+   * - 016
+     - 014135d
+     - slice with spares, record run
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +124.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 42,183
+     - 7,238
+   * - 016
+     - 3d6d12d, with a guide box
+     - top with spares, try 1, credit table guided
+     - global route, stopped on overflow (up to 183%)
+     - +110.6
+     -
+     -
+     - 183%
+     -
+     - 47,851
+     - 9,107
+   * - 016
+     - 3d6d12d
+     - top with spares, try 2
+     - closing stage, not closed (16 router violations at descriptor SRAM 1)
+     - -12.3
+     -
+     - +11.1
+     - 0
+     - 16
+     - 53,229
+     - 9,190
+   * - 016
+     - 3d6d12d, 14 columns
+     - top, try 4, south strip spares in 14 columns
+     - global route, stopped on overflow (up to 149%)
+     - +62.7
+     -
+     -
+     - 149%
+     -
+     -
+     -
 
 Records
 =======
@@ -376,3 +420,7 @@ Records
   purpose, hold repaired on extracted wires alone, a derived minimum input
   budget, the slice's SRAM clocks, trims in the window stage, the middle
   channel, and the release run of that layout.
+- `016 <016-spare-cells.rst>`_: spare cells in both levels, the spare map and
+  report, the credit table's region, the slice signed off with its spares, and
+  the top's route past descriptor SRAM 1, which no placement with the spares
+  closed.
