@@ -338,8 +338,11 @@ module psb_lookup_control #(
         decide_new_line = 1'b1;
         victim_cancel = cancellable;
         if (evict) begin
+          // the evicted line leaves the stash at this decision
           victim_allocate = 1'b1;
           token_victim = 1'b1;
+          invalidate = 1'b1;
+          invalidate_way = chosen_way;
         end
       end
       done = decide;

@@ -453,6 +453,7 @@ module psb_slice #(
     .push_line        (push_line),
     .push_way         (push_way),
     .push_new_line    (push_new_line),
+    .push_held        (push_held),
     .victim_free      (victim_free),
     .victim_unread    (victim_unread),
     .victim_cancelled (victim_cancelled),
@@ -464,7 +465,9 @@ module psb_slice #(
     .write_entry      (write_entry),
     .write_new_line   (write_new_line),
     .write_select     (write_select),
-    .write_grant      (write_grant)
+    .write_grant      (write_grant),
+    .commit           (access_write),
+    .commit_entry     (access_entry)
   );
 
   psb_lookup_control #(
