@@ -16,8 +16,10 @@ foreach guide $place_guides {
   placement_group $block $guide
 }
 
-# Spare cell clusters, fixed before the logic is placed
-source flow/spares.tcl
+# Spare cell clusters, fixed before the logic is placed, where the level builds them
+if {$spares_built} {
+  source flow/spares.tcl
+}
 
 # First placement, for the chains
 global_placement -density $place_density

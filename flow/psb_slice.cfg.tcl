@@ -48,6 +48,9 @@ dict set macro_slots fakeram7_64x28 [list \
 set place_regions {}
 
 # Spare cells
+# spares_built 0 builds the level without them; the clusters below then stand only as
+# the plan of the spare release, which the top does not yet route (runs/016).
+set spares_built 0
 # Clusters over the logic region: a grid of six by five under the tag SRAMs, and three
 # up each channel between the data SRAMs. At this pitch every cell lies within about
 # 17 um of a cluster, and the spares take about 1% of the cell area.

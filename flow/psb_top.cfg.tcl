@@ -82,6 +82,9 @@ foreach n {0 1 2 3} span $entry_spans {
 }
 
 # Spare cells
+# spares_built 0 builds the level without them; the clusters below then stand only as
+# the plan of the spare release, which the top does not yet route (runs/016).
+set spares_built 0
 # Clusters in every part of the die that holds the top's own cells: two rows of 13 in
 # the south strip, a row of 12 in the north strip, and four up each channel and edge
 # strip. At this pitch every cell lies within about 28 um of a cluster, and the spares

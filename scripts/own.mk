@@ -163,8 +163,11 @@ own-xprop: $(OWN_CELL_MODELS)
 	done; \
 	exit $$failed
 
-# Every check, each run whatever the others gave
-OWN_CHECKS := own-clock own-flat own-shares own-floorplan own-spares own-scan own-xprop
+# Every check, each run whatever the others gave. The spare report runs where both
+# levels build their spares (spares_built in flow/LEVEL.cfg.tcl); without them it has
+# nothing to judge and stays out, with its self-test.
+OWN_SPARES_BUILT := $(shell cat flow/psb_slice.cfg.tcl flow/psb_top.cfg.tcl | grep -c '^set spares_built 1$$')
+OWN_CHECKS := own-clock own-flat own-shares own-floorplan $(if $(filter 2,$(OWN_SPARES_BUILT)),own-spares) own-scan own-xprop
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -194,10 +197,14 @@ own-selftest: $(OWN_CELL_MODELS)
 	    -e 's/^set partition_utilization_pct .*/set partition_utilization_pct 40.0/' scripts/targets.tcl > $(OWN_BAD)/targets.tcl; \
 	sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(OWN_SLICE_NETLIST) > $(OWN_BAD)/broken_chain.v; \
 	{ cat scripts/targets.tcl; echo 'set port_register_window_ps {600.0 550.0}'; echo 'set flat_insertion_max_ps 500.0'; } > $(OWN_BAD)/window_targets.tcl; \
-	cluster=$(OWN_BAD_SPARE_CLUSTER); \
-	grep -v "^spare_$${cluster}_" $(OWN_TOP_MAP) > $(OWN_BAD)/one_cluster_out_spares.txt; \
-	echo "own-selftest: spare cluster $$cluster taken out of $(OWN_BAD)/one_cluster_out_spares.txt"; \
-	for pair in "$(OWN_BAD)/one_cluster_out_spares.txt $(OWN_TOP_MAP)" "$(OWN_BAD)/stated.cfg.tcl flow/psb_slice.cfg.tcl" "$(OWN_BAD)/period.sdc constraints/psb_top.sdc" \
+	spare_pair=""; \
+	if [ "$(OWN_SPARES_BUILT)" = 2 ]; then \
+	  cluster=$(OWN_BAD_SPARE_CLUSTER); \
+	  grep -v "^spare_$${cluster}_" $(OWN_TOP_MAP) > $(OWN_BAD)/one_cluster_out_spares.txt; \
+	  echo "own-selftest: spare cluster $$cluster taken out of $(OWN_BAD)/one_cluster_out_spares.txt"; \
+	  spare_pair="$(OWN_BAD)/one_cluster_out_spares.txt $(OWN_TOP_MAP)"; \
+	else echo "own-selftest: the levels build no spare cells, so the spare report's self-test is not run"; fi; \
+	for pair in $${spare_pair:+"$$spare_pair"} "$(OWN_BAD)/stated.cfg.tcl flow/psb_slice.cfg.tcl" "$(OWN_BAD)/period.sdc constraints/psb_top.sdc" \
 	            "$(OWN_BAD)/targets.tcl scripts/targets.tcl" "$(OWN_BAD)/broken_chain.v $(OWN_SLICE_NETLIST)"; do \
 	  if cmp -s $$pair; then echo "own-selftest: the edit of $${pair#* } changed nothing"; exit 1; fi; \
 	done; \
@@ -225,9 +232,11 @@ own-selftest: $(OWN_CELL_MODELS)
 	own_fails scan_broken '^scan: chain [0-9]+ FAIL' $(NETLIST_SIM) $(NETLIST_SIM_TOP) psb_slice_scan_tb $(OWN_MODELS) \
 	  $(OWN_BAD)/broken_chain.v tests/scan/psb_scan_checker.sv tests/scan/psb_slice_scan_tb.sv \
 	  +flops=$$($(OWN_SCAN_FLOPS) $(OWN_SLICE_NETLIST)) || failed=1; \
-	own_fails spares_cluster_out '^FAIL distance:psb_top' env $(OWN_INPUTS) LEVEL=psb_top MAP=$(OWN_BAD)/one_cluster_out_spares.txt \
-	  SLICE_MAP=$(OWN_SLICE_MAP) STAGE_DIR=$(OWN_BUILD)/spares/psb_top STAGES="$(OWN_SPARE_STAGES_psb_top)" \
-	  REPORT=$(OWN_BAD)/spare_report.txt $(PNR) scripts/spare_report.tcl || failed=1; \
+	if [ "$(OWN_SPARES_BUILT)" = 2 ]; then \
+	  own_fails spares_cluster_out '^FAIL distance:psb_top' env $(OWN_INPUTS) LEVEL=psb_top MAP=$(OWN_BAD)/one_cluster_out_spares.txt \
+	    SLICE_MAP=$(OWN_SLICE_MAP) STAGE_DIR=$(OWN_BUILD)/spares/psb_top STAGES="$(OWN_SPARE_STAGES_psb_top)" \
+	    REPORT=$(OWN_BAD)/spare_report.txt $(PNR) scripts/spare_report.tcl || failed=1; \
+	fi; \
 	own_fails xprop_no_reset '^XPROP FAIL' $(NETLIST_SIM) $(NETLIST_SIM_TOP) psb_xprop_tb $(OWN_MODELS) \
 	  $(OWN_SLICE_NETLIST) $(OWN_TOP_NETLIST) tests/xprop/psb_xprop_tb.sv +test=no_reset || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "own-selftest: FAIL"; exit 1; fi; \
