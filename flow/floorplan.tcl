@@ -139,7 +139,45 @@ foreach region $place_regions {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Pins at the places of the level's pin list, where it has one
+# A hardened level keeps its pins where the parent was laid out against them, so that
+# a change inside the level leaves its abstract's pins as they were.
+if {[info exists pin_places_file]} {
+  set placed 0
+  set in [open $pin_places_file]
+  while {[gets $in line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 6} {
+      error "floorplan: unreadable line in $pin_places_file: $line"
+    }
+    lassign $line name layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      error "floorplan: $name on $layer_name in $pin_places_file is no port or layer of $design"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  close $in
+  set unplaced {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} {
+      lappend unplaced [$bterm getName]
+    }
+  }
+  if {[llength $unplaced]} {
+    error "floorplan: [llength $unplaced] ports have no place in $pin_places_file: [lrange $unplaced 0 4]"
+  }
+  puts "pins: $placed from $pin_places_file"
+}
+
 # Pin groups onto their edges
+if {![info exists pin_places_file]} {
 foreach group $pin_groups {
   lassign $group patterns direction edge begin end
   set ports [get_ports $patterns]
@@ -212,6 +250,7 @@ foreach inst [$block getInsts] {
   }
 }
 place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] {*}$excludes
+}
 
 # Scan flops
 source flow/scan_swap.tcl

@@ -11,6 +11,8 @@ BLOCK_VIEWS_psb_slice :=
 BLOCK_VIEWS_psb_top := $(SLICE_VIEWS)
 BLOCK_LIBS_psb_slice :=
 BLOCK_LIBS_psb_top := $(SLICE_BUILD)/abstract/psb_slice_SS.lib
+PIN_PLACES_psb_slice := flow/psb_slice_pins.txt
+PIN_PLACES_psb_top :=
 BLOCK_SPARE_MAPS_psb_slice :=
 BLOCK_SPARE_MAPS_psb_top := $(SLICE_BUILD)/final/psb_slice_spares.txt
 
@@ -49,7 +51,7 @@ $(BUILD)/$(1)/synth.inputs: $(RTL_$(1)) $(SYNTH_SCRIPT_$(1)) constraints/$(1).sd
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.inputs
 	$$(call run_step,$(1),synth,$(SYNTH) $(SYNTH_SCRIPT_$(1)) $(BUILD)/$(1)/synth $(SYNTH_THREADS) $(BLOCK_LIBS_$(1)))
 
-$(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth/$(1).v flow/floorplan.tcl flow/scan_swap.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth/$(1).v flow/floorplan.tcl flow/scan_swap.tcl flow/$(1).cfg.tcl $(PIN_PLACES_$(1)) constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.inputs

@@ -72,6 +72,10 @@ set spare_areas [list \
 # top's own test pins. No pin stands over a macro that reaches the edge, nor within
 # the margin beside it.
 set pin_layers {horizontal M4 vertical M5}
+
+# The top was laid out against the pins of release 1.2's slice. The floorplan puts the
+# pins at those places from this list, and the groups below only made it.
+set pin_places_file flow/psb_slice_pins.txt
 set centre_x [expr {$die_width / 2}]
 set clock_pin [list core_clk bottom $centre_x M5]
 set pin_groups [list \
