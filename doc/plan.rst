@@ -357,7 +357,7 @@ corrected to the first placements:
    * - Level
      - Planned size (cells, as placed)
      - First estimate
-     - Locked ``cells``
+     - Ceiling, the locked ``cells``
    * - ``psb_slice``
      - about 37,000 at 8 entries
      - 25,000 at 16 entries
@@ -371,13 +371,14 @@ corrected to the first placements:
      - 116,000
      -
 
-The locked ``cells`` settings are the specification's and stay as they are. The
-sign-off holds each level's synthesized cells to at most 1.5 times its setting,
-75,000 and 48,000 cells, which synthesis meets with 33,650 cells for the slice
-at 8 entries and 35,102 for the top (runs/001). The top's placed count stays
-above 32,000 and is listed as open. The clock tree and hold repair add cells
-after placement, and these are counted separately: the routed slice of runs/007
-has 43,542 cells and the routed top 55,411, about 229,600 for the block.
+The ceilings are the locked ``cells`` settings, twice the first estimates, and
+stay as they are. The sign-off's size check holds each level's synthesized cells
+to at most 1.5 times its ceiling, 75,000 and 48,000 cells, and counts 34,134 for
+the slice and 36,694 for the top on runs/015. The top's own logic is over its
+ceiling of 32,000 as synthesized, and stands at 46,524 cells placed and 55,349
+routed on runs/015, an open miss. The clock tree, hold buffers and repair add
+cells after placement: the routed slice of runs/015 has 41,917 cells, and the
+block 223,017 against the requirements' estimate of about 116,000, also open.
 
 Floorplan
 =========
