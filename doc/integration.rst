@@ -628,7 +628,8 @@ logic behind it is in reset.
        edge after the fall
    * - register ring
      - keeps forwarding, and answers requests for this node with response
-       error
+       error, except that a request near the end of the reset may be carried
+       out after it (below)
      - stops
    * - state
      - stash, entries, channels, snoop numbers and credit counters cleared,
@@ -657,12 +658,16 @@ handled normally. The first access after each reset is then as follows:
      - First access
    * - ``core_rst_n``
      - Mesh, snoop and load transfers are taken at the first edge at which
-       their readies are high. A ring request whose header is accepted within
-       4 ``ring_clk`` cycles after the core ports' readies rise may still be
-       answered with response error, and later ones are answered normally.
-       Registers are at their reset values, so write again any
-       ``CREDIT_LIMIT``, ``RING_BASE`` or ``DIR_NODE`` that you had set, and
-       producers start again from their full credit.
+       their readies are high. A ring request whose header is accepted in the
+       last 3 ``ring_clk`` cycles before ``core_rst_n`` rises, or that waits
+       in the node until then behind a forwarded message, may be carried out
+       after the reset and answered normally. One whose header is accepted
+       within 4 ``ring_clk`` cycles after the core ports' readies rise may
+       still be answered with response error, and later ones are answered
+       normally. Registers are at their reset values, unless such a late
+       request wrote one, so write again any ``CREDIT_LIMIT``, ``RING_BASE``
+       or ``DIR_NODE`` that you had set, and producers start again from their
+       full credit.
    * - ``ring_rst_n``
      - ``ring_in_ready`` rises only once the core side has left its copy of
        the ring reset, so the first request after it is answered normally. If
@@ -771,9 +776,10 @@ What the chip must guarantee
   owned lines, unanswered snoops and credits in flight are lost in it.
 - Each reset is held low for at least 20 ns with both clocks running, and both
   resets are asserted when ``test_mode`` falls.
-- The register ring's master keeps the framing, accepts response error, and
-  leaves at most four requests for this node unanswered before the node holds
-  the ring.
+- The register ring's master keeps the framing and accepts response error. It
+  may send more than four requests for this node, and with four unanswered the
+  node holds ``ring_in_ready`` low at the next message's first beat until one is
+  answered.
 - The cluster's clock reaches the neighbouring cores and the mesh router at
   600 ps at SS, the balance point that the block's port timing assumes.
 

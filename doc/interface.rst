@@ -8,8 +8,9 @@ outputs depend only on its own state, never on the same cycle's valid or data,
 so a sender may also lower valid before a transfer, and only transfers count.
 The block's valid outputs hold, with their data, until the transfer. Edges are
 counted from a transfer, so "edge t + 5" is the fifth rising edge after the edge
-t of the transfer. Bit 0 is the least significant bit, and byte 0 of a line sits
-in bits [7:0] of its first flit.
+t of the transfer. Before and after mean at an earlier and at a later edge. Bit
+0 is the least significant bit, and byte 0 of a line sits in bits [7:0] of its
+first flit.
 
 The constants below are in the package ``psb_pkg``.
 
@@ -196,7 +197,9 @@ Top ports
      - in
      - 1
      -
-     - 200 MHz register ring clock, asynchronous to ``core_clk``
+     - 200 MHz register ring clock, asynchronous to ``core_clk``. It may stop
+       between ring messages outside a reset, and the core ports and the
+       registers go on.
    * - ``ring_rst_n``
      - in
      - 1
@@ -410,8 +413,9 @@ cycles later, hit or miss, so loads answer in order. A miss returns zero data.
 is low in every cycle in which that reset is asserted, the first one included.
 It is low for one cycle at a time while a non-load access in slice N would
 still wait for the SRAMs after the current cycle, so while one waits it is low
-at least every other cycle. The load port is the only path through the top
-without a register, since ``consN_ld_*`` connect straight to ``u_sliceN.ld_*``.
+at least every other cycle. Outside reset it is low at no other time, and never
+two cycles running. The load port is the only path through the top without a
+register, since ``consN_ld_*`` connect straight to ``u_sliceN.ld_*``.
 
 The bound on the other accesses holds for each access on its own. A tag lookup,
 a line write, a snoop's line read or a victim's line read waits at most 8
@@ -434,9 +438,10 @@ is a push of the load's line to consumer N:
    response of a snoop or refill notice that took P's data left mesh out, or a
    WRITEBACK of P's data left mesh out.
 3. A load accepted after P's descriptor was popped hits with P's data, unless
-   a push to consumer N into the line's set, or a snoop or refill notice of the
-   line, was accepted between 8 cycles before P's first flit and 8 cycles after
-   the load. Then it may also miss, or hit with a younger push's data.
+   another push to consumer N into the line's set, or a snoop or refill notice
+   of the line, was accepted between 8 cycles before P's first flit and 8
+   cycles after the load. Then it may also miss, or hit with a younger push's
+   data.
 
 Pops
 ----
@@ -450,8 +455,10 @@ written, so a load after the pop finds the line under rule 3 above.
 
 ``consN_pop_valid`` rises only against one of four tokens of consumer N. A pop
 whose credit joins the CREDIT flit being gathered gives its token back at once,
-and a CREDIT flit queued for mesh out keeps one until it leaves. Pops of
-consumer N therefore pause while four of its CREDIT flits wait for mesh out.
+and a CREDIT flit queued for mesh out keeps one until it moves into the mesh out
+register. Pops of consumer N therefore pause while four of its CREDIT flits are
+queued, so with mesh out held up to six wait: four queued, one being gathered
+and one in the mesh out register.
 Once high, ``consN_pop_valid`` holds with its descriptor until the pop.
 
 Descriptor
@@ -485,10 +492,12 @@ The ingress keeps a counter for every producer p (0 to 63) and consumer c (0 to
 3), 256 in all, each with its limit in ``CREDIT_LIMIT[c][p]``. An accepted push
 increments its counter (see `Mesh in`_). A pop of a descriptor of producer p
 from consumer c decrements that counter 3 cycles after the pop, and returns one
-credit to p in a CREDIT flit with consumer c. A post dropped into a full ring
-returns its credit in the same way. Credits of one producer and consumer that
-wait for mesh out may be merged into one CREDIT flit, with a count of 1 to 128.
-Every pop returns exactly one credit.
+credit to p in a CREDIT flit with consumer c. A CREDIT flit leaves mesh out
+only after its counter has been decremented, so a producer may push again as
+soon as it receives it. A post dropped into a full ring returns its credit in
+the same way. Credits of one producer and consumer that wait for mesh out may be
+merged into one CREDIT flit, with a count of 1 to 128. Every pop returns exactly
+one credit.
 
 The reset value of every limit is 2, so each consumer's limits sum to 128, the
 ring depth. The block stores any 8-bit limit. Keeping each consumer's sum at or
@@ -571,11 +580,13 @@ response of its own and a forwarded message both wait, they take turns. A
 request for this node that is not exactly two beats (read) or three beats
 (write) long is answered with response error and has no effect.
 
-Each request for this node gets exactly one response. The node keeps the tags of
-up to four unanswered requests. With four unanswered, ``ring_in_ready`` stays
-low at the first beat of the next message until one is answered, which also
-holds up forwarding. A response leaves only when both of its beats are held in
-the ring side, so no reset of the core domain cuts one short.
+Each request for this node gets exactly one response. A request counts as
+answered once its response's header is offered on ``ring_out``. The node keeps
+the tags of up to four unanswered requests. With four unanswered,
+``ring_in_ready`` stays low at the first beat of the next message until one is
+answered, which also holds up forwarding. A response leaves only when both of
+its beats are held in the ring side, so no reset of the core domain cuts one
+short.
 
 A register write takes effect, and a read samples, at one edge between the
 acceptance of the request's last beat on ``ring_in`` and the first beat of its
@@ -713,7 +724,8 @@ The slice's ``core_rst_n`` also gates ``ld_ready`` directly (see `Resets`_).
    * - ``psh_utag``
      - in
      - 16
-     - user tag of a push
+     - user tag of a push. The slice takes ``psh_addr``, ``psh_node`` and
+       ``psh_utag`` of a push from beat 0.
    * - ``psh_data``
      - in
      - 256
@@ -1017,7 +1029,8 @@ One line
        in between answers the later one instead, as in the row above.
    * - load and snoop or refill notice of X
      - The load rules under `Loads`_. A load accepted after the response has
-       left mesh out misses unless a younger push of X has been popped.
+       left mesh out misses, or hits with a younger push of X under those
+       rules.
    * - load of X while X waits as a victim
      - Miss.
    * - loads of one consumer
@@ -1052,7 +1065,8 @@ One entry, buffer or number
        out.
    * - credit tokens of a consumer
      - Four. ``consN_pop_valid`` rises only with a free token, and pops of
-       consumer N pause while four of its CREDIT flits wait for mesh out.
+       consumer N pause while four of its CREDIT flits are queued. A queued
+       flit keeps its token until it moves into the mesh out register.
    * - gather beat buffers
      - A slice sends an ``rsp_`` beat only with a credit.
    * - SRAMs of a slice
@@ -1113,7 +1127,9 @@ One register
      - The count at one edge within the interval.
    * - register request and core reset
      - Answered with response error, and a write may or may not have taken
-       effect. Every register holds its reset value after the core reset.
+       effect, so every register holds its reset value after the core reset.
+       A request near the end of the reset may instead be carried out after it
+       and answered normally, as `Resets`_ states.
 
 One credit counter
 ------------------
@@ -1159,7 +1175,7 @@ behind it is in reset.
      - unaffected
    * - ``ring_in_ready``, ``ring_out_valid``
      - the ring keeps forwarding, and requests for this node are answered with
-       response error (data 0)
+       response error (data 0), except near the end of the reset (below)
      - 0
    * - stash, entries, victims, channels, snoop numbers, credit counters
      - cleared, with every line invalid, no writeback sent and the rings
@@ -1184,14 +1200,18 @@ A reset ends for a port at the first edge at which its ready is high again (for
 an output, at which its valid may rise), and a transfer at that edge is handled
 normally.
 
-After a core reset, a ring request whose header is accepted within 4
-``ring_clk`` cycles after the core ports' readies rise may still be answered
-with response error. Later ones are answered normally. After a ring reset,
-``ring_in_ready`` rises only once the core side has left its copy of the ring
-reset, so the first request after it is answered normally. If the node took a
-beat of a message before the ring reset, it drops the rest of that message, up
-to the fall of ``ring_in_valid``. A message whose first beat is offered during
-the reset is taken whole once ``ring_in_ready`` rises.
+A ring request for this node whose header is accepted in the last 3
+``ring_clk`` cycles before ``core_rst_n`` rises, or that waits in the node until
+then behind a forwarded message, may instead be carried out after the core
+reset and answered normally. After a core reset, a ring request whose header is
+accepted within 4 ``ring_clk`` cycles after the core ports' readies rise may
+still be answered with response error. Later ones are answered normally.
+
+After a ring reset, ``ring_in_ready`` rises only once the core side has left its
+copy of the ring reset, so the first request after it is answered normally. If
+the node took a beat of a message before the ring reset, it drops the rest of
+that message, up to the fall of ``ring_in_valid``. A message whose first beat is
+offered during the reset is taken whole once ``ring_in_ready`` rises.
 
 In ``shift`` (``test_mode`` = 1) the synchronizer outputs are bypassed by the
 raw pins. Both resets must be asserted when ``test_mode`` falls, and held for

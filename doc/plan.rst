@@ -208,12 +208,13 @@ own domain and then resets flops synchronously, because ASAP7 scan flops have no
 reset pin. The top sends the synchronized core reset to each slice through a
 flop stage beside the slice, and the top's own logic leaves reset from the same
 stage, so no top unit talks to a slice that is still in reset. Each reset is
-also synchronized into the other domain. The ring side's copy of the core reset
-is taken after the core side's synchronizer, so the ring side always leaves core
-reset after the core side does. In ``shift`` the synchronizer outputs are
-bypassed by the raw pins under ``test_mode``, and both resets must be asserted
-when ``test_mode`` falls. What each reset alone does at the ports is given in
-the interface specification.
+also synchronized into the other domain. The ring node synchronizes the
+``core_rst_n`` pin itself, with two ``ring_clk`` flops. At the rated clocks it
+still leaves core reset after the core side, 5 ns or more after the pin rises,
+where the core side leaves it within about 4.4 ns. In ``shift`` the
+synchronizer outputs are bypassed by the raw pins under ``test_mode``, and both
+resets must be asserted when ``test_mode`` falls. What each reset alone does at
+the ports is given in the interface specification.
 
 Register ring crossing
 ----------------------
