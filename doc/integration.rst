@@ -173,9 +173,13 @@ arrives at 367.4 to 369.0 ps at SS, so that its load port and scan registers
 stand over 550 ps and its latest sink, 218 ps behind the pin, under 590 ps.
 After routing, the leaves of the top's own port registers that stood under
 550 ps were raised to it, and the latest leaves were brought under 590 ps. The
-derate is not held to the 600 ps cap: the ports' timing against the cluster's
-clock, with on-chip variation on the whole clock path, carries it, and passes
-at SS and FF (runs/015).
+top's closing stage then moves registers that launch paths near its setup
+margin to earlier leaves, and puts buffers in front of early leaves whose
+registers capture such paths (Glasgow-PSB specification, Clock plan). The top's
+setup closure rests on those arrivals, so a later change to the clock must keep
+them. The derate is not held to the 600 ps cap: the ports' timing against the
+cluster's clock, with on-chip variation on the whole clock path, carries it,
+and passes at SS and FF (runs/015).
 
 The clock report (``make own-clock``, in ``build/own/clock_report.txt``) is part
 of the hand-off. It gives these figures at SS and FF, each port interface's
@@ -316,6 +320,12 @@ worst, +13.0 ps. ``scan_en``
 reached slice 3's scan enables 4.7 ps late on runs/010; the top's closing stage
 reads its budget 60 ps later and closes that route against the cluster's clock.
 Output hold is +35.0 ps at SS and +13.0 ps at FF (estimate).
+
+Every timing figure in these notes is without crosstalk. The router's and the
+timing repair's buffers against crosstalk are turned off in every layout stage,
+and neither the flow nor the sign-off analyses coupling delay or noise. On the
+global routes of runs/005 the timing repair had buffered 15,113 of the top's
+nets against crosstalk, with 16,898 buffers.
 
 The load port is the only path through the block without a register between
 its pins and the slice. Its inputs are captured and its outputs launched by

@@ -665,11 +665,27 @@ Raising a leaf costs the input paths into its registers hold against budgets
 that count from the mean, and the closing stage repairs it within the
 hold-buffer share. SRAM clock pins join the register tree after the tree is
 built, because the tree builder otherwise clocks them early on a separate macro
-tree. Insertion delay is never raised at single sinks to buy setup. The ``ring_clk`` tree gets
-its own trunk delay up to the mean of ``core_clk``, because the tester drives
-both clocks in step in scan shift and capture. The clock report (``make own-clock``) measures
-every figure of this section at SS and FF, and the figures of the coming layout
-are listed in runs/README.rst.
+tree. The ``ring_clk`` tree gets its own trunk delay up to the mean of
+``core_clk``, because the tester drives both clocks in step in scan shift and
+capture. The clock report (``make own-clock``) measures every figure of this
+section at SS and FF, and the figures of the coming layout are listed in
+runs/README.rst.
+
+The top's closing stage uses useful skew at single registers
+(``flow/eco_clock.tcl``), in two passes, each after a repair on the extracted
+wires and followed by another. A register that launches a path within the
+stage's 20 ps setup margin is moved to an earlier leaf, at least 10 ps earlier,
+within 30 um and driven from the same clock gate or port, so that it keeps its
+gating. A leaf whose registers capture such paths gets up to three buffers in
+front of it, towards the mean arrival of the level's registers. Each move goes
+only as far as the register's other paths keep their setup and hold margins.
+Every sink stays within its window, because a register moves only onto a
+standing leaf and a raised leaf stays at or before the mean. On runs/010 the
+stage moved the gather's read pointers ``read_pointer[6]`` and
+``read_pointer[7]`` 17.1 and 17.5 ps earlier, onto one leaf, and raised a leaf
+of the gather's output registers, which came 17.2 ps before the mean, by one
+buffer. The top's setup closure rests on this stage. Which registers it moved
+on the release layout of runs/015 is not recorded.
 
 External clock check
 --------------------
