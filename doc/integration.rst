@@ -173,9 +173,13 @@ arrives at 367.4 to 369.0 ps at SS, so that its load port and scan registers
 stand over 550 ps and its latest sink, 218 ps behind the pin, under 590 ps.
 After routing, the leaves of the top's own port registers that stood under
 550 ps were raised to it, and the latest leaves were brought under 590 ps. The
-derate is not held to the 600 ps cap: the ports' timing against the cluster's
-clock, with on-chip variation on the whole clock path, carries it, and passes
-at SS and FF (runs/015).
+top's closing stage then moves registers that launch paths near its setup
+margin to earlier leaves, and puts buffers in front of early leaves whose
+registers capture such paths (Glasgow-PSB specification, Clock plan). The top's
+setup closure rests on those arrivals, so a later change to the clock must keep
+them. The derate is not held to the 600 ps cap: the ports' timing against the
+cluster's clock, with on-chip variation on the whole clock path, carries it,
+and passes at SS and FF (runs/015).
 
 The clock report (``make own-clock``, in ``build/own/clock_report.txt``) is part
 of the hand-off. It gives these figures at SS and FF, each port interface's
@@ -316,6 +320,12 @@ worst, +13.0 ps. ``scan_en``
 reached slice 3's scan enables 4.7 ps late on runs/010; the top's closing stage
 reads its budget 60 ps later and closes that route against the cluster's clock.
 Output hold is +35.0 ps at SS and +13.0 ps at FF (estimate).
+
+Every timing figure in these notes is without crosstalk. The router's and the
+timing repair's buffers against crosstalk are turned off in every layout stage,
+and neither the flow nor the sign-off analyses coupling delay or noise. On the
+global routes of runs/005 the timing repair had buffered 15,113 of the top's
+nets against crosstalk, with 16,898 buffers.
 
 The load port is the only path through the block without a register between
 its pins and the slice. Its inputs are captured and its outputs launched by
@@ -628,7 +638,8 @@ logic behind it is in reset.
        edge after the fall
    * - register ring
      - keeps forwarding, and answers requests for this node with response
-       error
+       error, except that a request near the end of the reset may be carried
+       out after it (below)
      - stops
    * - state
      - stash, entries, channels, snoop numbers and credit counters cleared,
@@ -657,12 +668,16 @@ handled normally. The first access after each reset is then as follows:
      - First access
    * - ``core_rst_n``
      - Mesh, snoop and load transfers are taken at the first edge at which
-       their readies are high. A ring request whose header is accepted within
-       4 ``ring_clk`` cycles after the core ports' readies rise may still be
-       answered with response error, and later ones are answered normally.
-       Registers are at their reset values, so write again any
-       ``CREDIT_LIMIT``, ``RING_BASE`` or ``DIR_NODE`` that you had set, and
-       producers start again from their full credit.
+       their readies are high. A ring request whose header is accepted in the
+       last 3 ``ring_clk`` cycles before ``core_rst_n`` rises, or that waits
+       in the node until then behind a forwarded message, may be carried out
+       after the reset and answered normally. One whose header is accepted
+       within 4 ``ring_clk`` cycles after the core ports' readies rise may
+       still be answered with response error, and later ones are answered
+       normally. Registers are at their reset values, unless such a late
+       request wrote one, so write again any ``CREDIT_LIMIT``, ``RING_BASE``
+       or ``DIR_NODE`` that you had set, and producers start again from their
+       full credit.
    * - ``ring_rst_n``
      - ``ring_in_ready`` rises only once the core side has left its copy of
        the ring reset, so the first request after it is answered normally. If
@@ -771,9 +786,10 @@ What the chip must guarantee
   owned lines, unanswered snoops and credits in flight are lost in it.
 - Each reset is held low for at least 20 ns with both clocks running, and both
   resets are asserted when ``test_mode`` falls.
-- The register ring's master keeps the framing, accepts response error, and
-  leaves at most four requests for this node unanswered before the node holds
-  the ring.
+- The register ring's master keeps the framing and accepts response error. It
+  may send more than four requests for this node, and with four unanswered the
+  node holds ``ring_in_ready`` low at the next message's first beat until one is
+  answered.
 - The cluster's clock reaches the neighbouring cores and the mesh router at
   600 ps at SS, the balance point that the block's port timing assumes.
 

@@ -208,12 +208,13 @@ own domain and then resets flops synchronously, because ASAP7 scan flops have no
 reset pin. The top sends the synchronized core reset to each slice through a
 flop stage beside the slice, and the top's own logic leaves reset from the same
 stage, so no top unit talks to a slice that is still in reset. Each reset is
-also synchronized into the other domain. The ring side's copy of the core reset
-is taken after the core side's synchronizer, so the ring side always leaves core
-reset after the core side does. In ``shift`` the synchronizer outputs are
-bypassed by the raw pins under ``test_mode``, and both resets must be asserted
-when ``test_mode`` falls. What each reset alone does at the ports is given in
-the interface specification.
+also synchronized into the other domain. The ring node synchronizes the
+``core_rst_n`` pin itself, with two ``ring_clk`` flops. At the rated clocks it
+still leaves core reset after the core side, 5 ns or more after the pin rises,
+where the core side leaves it within about 4.4 ns. In ``shift`` the
+synchronizer outputs are bypassed by the raw pins under ``test_mode``, and both
+resets must be asserted when ``test_mode`` falls. What each reset alone does at
+the ports is given in the interface specification.
 
 Register ring crossing
 ----------------------
@@ -357,7 +358,7 @@ corrected to the first placements:
    * - Level
      - Planned size (cells, as placed)
      - First estimate
-     - Locked ``cells``
+     - Ceiling, the locked ``cells``
    * - ``psb_slice``
      - about 37,000 at 8 entries
      - 25,000 at 16 entries
@@ -371,13 +372,14 @@ corrected to the first placements:
      - 116,000
      -
 
-The locked ``cells`` settings are the specification's and stay as they are. The
-sign-off holds each level's synthesized cells to at most 1.5 times its setting,
-75,000 and 48,000 cells, which synthesis meets with 33,650 cells for the slice
-at 8 entries and 35,102 for the top (runs/001). The top's placed count stays
-above 32,000 and is listed as open. The clock tree and hold repair add cells
-after placement, and these are counted separately: the routed slice of runs/007
-has 43,542 cells and the routed top 55,411, about 229,600 for the block.
+The ceilings are the locked ``cells`` settings, twice the first estimates, and
+stay as they are. The sign-off's size check holds each level's synthesized cells
+to at most 1.5 times its ceiling, 75,000 and 48,000 cells, and counts 34,134 for
+the slice and 36,694 for the top on runs/015. The top's own logic is over its
+ceiling of 32,000 as synthesized, and stands at 46,524 cells placed and 55,349
+routed on runs/015, an open miss. The clock tree, hold buffers and repair add
+cells after placement: the routed slice of runs/015 has 41,917 cells, and the
+block 223,017 against the requirements' estimate of about 116,000, also open.
 
 Floorplan
 =========
@@ -663,11 +665,27 @@ Raising a leaf costs the input paths into its registers hold against budgets
 that count from the mean, and the closing stage repairs it within the
 hold-buffer share. SRAM clock pins join the register tree after the tree is
 built, because the tree builder otherwise clocks them early on a separate macro
-tree. Insertion delay is never raised at single sinks to buy setup. The ``ring_clk`` tree gets
-its own trunk delay up to the mean of ``core_clk``, because the tester drives
-both clocks in step in scan shift and capture. The clock report (``make own-clock``) measures
-every figure of this section at SS and FF, and the figures of the coming layout
-are listed in runs/README.rst.
+tree. The ``ring_clk`` tree gets its own trunk delay up to the mean of
+``core_clk``, because the tester drives both clocks in step in scan shift and
+capture. The clock report (``make own-clock``) measures every figure of this
+section at SS and FF, and the figures of the coming layout are listed in
+runs/README.rst.
+
+The top's closing stage uses useful skew at single registers
+(``flow/eco_clock.tcl``), in two passes, each after a repair on the extracted
+wires and followed by another. A register that launches a path within the
+stage's 20 ps setup margin is moved to an earlier leaf, at least 10 ps earlier,
+within 30 um and driven from the same clock gate or port, so that it keeps its
+gating. A leaf whose registers capture such paths gets up to three buffers in
+front of it, towards the mean arrival of the level's registers. Each move goes
+only as far as the register's other paths keep their setup and hold margins.
+Every sink stays within its window, because a register moves only onto a
+standing leaf and a raised leaf stays at or before the mean. On runs/010 the
+stage moved the gather's read pointers ``read_pointer[6]`` and
+``read_pointer[7]`` 17.1 and 17.5 ps earlier, onto one leaf, and raised a leaf
+of the gather's output registers, which came 17.2 ps before the mean, by one
+buffer. The top's setup closure rests on this stage. Which registers it moved
+on the release layout of runs/015 is not recorded.
 
 External clock check
 --------------------
