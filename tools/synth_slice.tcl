@@ -1,8 +1,9 @@
 # Stash slice synthesis
 
-# Output folder and threads, from the project's root
+# Output folder, threads and RTL folder, from the project's root
 set out_dir [lindex $argv 0]
 set threads [lindex $argv 1]
+set rtl_dir [lindex $argv 2]
 file mkdir $out_dir
 source flow/asap7.cfg.tcl
 set_thread_count $threads
@@ -25,7 +26,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Sources
-read_rtl -top psb_slice rtl/psb_pkg.sv [lsort [glob rtl/lib/*.sv]] [lsort [glob rtl/slice/*.sv]]
+read_rtl -top psb_slice $rtl_dir/psb_pkg.sv [lsort [glob $rtl_dir/lib/*.sv]] [lsort [glob $rtl_dir/slice/*.sv]]
 read_sdc -read_dir /opt/signoff constraints/psb_slice.sdc
 
 # Keep the RTL's clock gates
