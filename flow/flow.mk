@@ -2,15 +2,24 @@
 
 SLICE_BUILD := $(BUILD)/psb_slice
 TOP_BUILD := $(BUILD)/psb_top
-RTL_COMMON := rtl/psb_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
-RTL_psb_slice := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
-RTL_psb_top := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
+RTL_DIR ?= rtl
+RTL_COMMON := $(RTL_DIR)/psb_pkg.sv $(sort $(wildcard $(RTL_DIR)/lib/*.sv))
+RTL_psb_slice := $(RTL_COMMON) $(sort $(wildcard $(RTL_DIR)/slice/*.sv))
+RTL_psb_top := rtl/psb_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 LAYOUT_COMMON := flow/open.tcl flow/asap7.cfg.tcl $(PNR_INPUTS)
 SLICE_VIEWS := $(SLICE_BUILD)/abstract/psb_slice.lef $(foreach corner,SS TT FF,$(SLICE_BUILD)/abstract/psb_slice_$(corner).lib)
+
+# The top is laid out through its clock window stage against release 1.2's slice, built
+# from the RTL with flow/psb_slice_base.patch in a folder of its own. Both slices have
+# one abstract. The closing stage, the final stage and the views read the slice as built.
+SLICE_BASE_BUILD := $(BUILD)/base/psb_slice
+SLICE_BASE_VIEWS := $(SLICE_BASE_BUILD)/abstract/psb_slice.lef $(foreach corner,SS TT FF,$(SLICE_BASE_BUILD)/abstract/psb_slice_$(corner).lib)
+PLAN_VIEWS_psb_slice :=
+PLAN_VIEWS_psb_top := $(SLICE_BASE_VIEWS)
 BLOCK_VIEWS_psb_slice :=
 BLOCK_VIEWS_psb_top := $(SLICE_VIEWS)
-BLOCK_LIBS_psb_slice :=
-BLOCK_LIBS_psb_top := $(SLICE_BUILD)/abstract/psb_slice_SS.lib
+SYNTH_ARGS_psb_slice := $(RTL_DIR)
+SYNTH_ARGS_psb_top := $(SLICE_BASE_BUILD)/abstract/psb_slice_SS.lib
 PIN_PLACES_psb_slice := flow/psb_slice_pins.txt
 PIN_PLACES_psb_top :=
 BLOCK_SPARE_MAPS_psb_slice :=
@@ -45,13 +54,13 @@ endef
 # $(1) level
 define level_stages
 
-$(BUILD)/$(1)/synth.inputs: $(RTL_$(1)) $(SYNTH_SCRIPT_$(1)) constraints/$(1).sdc flow/asap7.cfg.tcl $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/synth.inputs: $(RTL_$(1)) $(SYNTH_SCRIPT_$(1)) constraints/$(1).sdc flow/asap7.cfg.tcl $(PLAN_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.inputs
-	$$(call run_step,$(1),synth,$(SYNTH) $(SYNTH_SCRIPT_$(1)) $(BUILD)/$(1)/synth $(SYNTH_THREADS) $(BLOCK_LIBS_$(1)))
+	$$(call run_step,$(1),synth,$(SYNTH) $(SYNTH_SCRIPT_$(1)) $(BUILD)/$(1)/synth $(SYNTH_THREADS) $(SYNTH_ARGS_$(1)))
 
-$(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth/$(1).v flow/floorplan.tcl flow/scan_swap.tcl flow/$(1).cfg.tcl $(PIN_PLACES_$(1)) constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth/$(1).v flow/floorplan.tcl flow/scan_swap.tcl flow/$(1).cfg.tcl $(PIN_PLACES_$(1)) constraints/$(1).sdc $(LAYOUT_COMMON) $(PLAN_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.inputs
@@ -69,13 +78,13 @@ $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/pdn.odb flow/place.tcl flow/spares.tcl
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
 	$$(call run_step,$(1),place,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/place.tcl)
 
-$(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/scan_reorder.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/scan_reorder.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(PLAN_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
 	$$(call run_step,$(1),cts,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/cts.tcl)
 
-$(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(PLAN_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
@@ -116,11 +125,25 @@ endef
 ECO_START_psb_slice := $(SLICE_BUILD)/route.odb
 ECO_START_psb_top := $(TOP_BUILD)/window.odb
 
-$(TOP_BUILD)/window.inputs: $(TOP_BUILD)/route.odb flow/clock_window.tcl flow/eco_common.tcl flow/psb_top.cfg.tcl constraints/psb_top.sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(SLICE_VIEWS) FORCE
+$(TOP_BUILD)/window.inputs: $(TOP_BUILD)/route.odb flow/clock_window.tcl flow/eco_common.tcl flow/psb_top.cfg.tcl constraints/psb_top.sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(SLICE_BASE_VIEWS) FORCE
 	$(stamp_inputs)
 
 $(TOP_BUILD)/window.odb: $(TOP_BUILD)/window.inputs
 	$(call run_step,psb_top,window,DESIGN=psb_top BUILD_DIR=$(TOP_BUILD) $(PNR) flow/clock_window.tcl)
+
+# Release 1.2's slice, from a copy of the RTL with the base patch, in its own build folder
+$(BUILD)/base/rtl.inputs: $(RTL_psb_slice) flow/psb_slice_base.patch FORCE
+	$(stamp_inputs)
+
+$(BUILD)/base/rtl/psb_pkg.sv: $(BUILD)/base/rtl.inputs
+	rm -rf $(BUILD)/base/rtl
+	cp -r rtl $(BUILD)/base/rtl
+	patch -s -d $(BUILD)/base -p1 < flow/psb_slice_base.patch
+
+$(SLICE_BASE_VIEWS) &: $(BUILD)/base/rtl/psb_pkg.sv FORCE
+	$(MAKE) --no-print-directory BUILD=$(BUILD)/base RTL_DIR=$(BUILD)/base/rtl views-slice
+
+views-slice-base: $(SLICE_BASE_VIEWS)
 
 # GDS merge in KLayout, with the kit's layer map and cell layouts
 # The top takes the slice's GDS for each of its four copies.
@@ -239,7 +262,7 @@ image-spares: $(SLICE_BUILD)/place.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/final
 	  --lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef --lef $(SLICE_BUILD)/abstract/psb_slice.lef \
 	  --mark 'spare_*=red' --mark 'u_ingress.u_table.*=blue' --map $(TOP_BUILD)/final/psb_top_spares.txt \
 	  --scale 4 --out $(TOP_BUILD)/psb_top_placed_spares.png
-.PHONY: image-spares
+.PHONY: image-spares views-slice-base
 
 # Targets by level
 synth-slice: $(SLICE_BUILD)/synth/psb_slice.v
