@@ -796,7 +796,10 @@ What the chip must guarantee
 Spare cells and the spare map
 =============================
 
-Both levels carry clusters of spare cells in their base layers, for a
+The delivered layout carries no spare cells: both levels are built without
+them, and each spare map in the hand-off holds its header alone. What follows
+applies to a layout built with them (the plan's Spare cells section). There,
+both levels carry clusters of spare cells in their base layers, for a
 functional fix after tape-out that changes the metal layers alone. The plan's
 Spare cells section gives the mix of a cluster and the spread. Every spare's
 inputs are tied low by its cluster's tie cell and its outputs are open; the

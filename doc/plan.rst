@@ -569,9 +569,18 @@ Pins
 
 Each consumer's load pins, their port buffers in the north strip and the
 slice's ``ld_*`` pins stand in the same order and columns, so every load wire
-runs straight from north to south. The slice's 739 south pins take one pin
-every 0.187 um of its 138.5 um edge, so they alternate between M3 and M5, about
-0.375 um apart on each layer.
+runs straight from north to south. The slice's 739 south pins stand on M5, one
+every 0.187 um of its 138.5 um edge on average.
+
+The slice's pins stand at fixed places, which ``flow/psb_slice_pins.txt`` lists.
+``scripts/pin_places.tcl`` wrote the list from the floorplan of release 1.2's
+slice, and the slice's floorplan stage places every pin from it. A change inside
+the slice therefore leaves its abstract as it is. The top is laid out through
+its clock window stage against the views of release 1.2's slice, which make
+builds from a copy of the RTL with ``flow/psb_slice_base.patch``. From the
+closing stage on, the top reads the views of the slice as built, and the
+sign-off times the whole design flat. When the slice's own ports or timing
+budgets change, the top must be laid out again against the new views.
 
 Slice port budgets
 ------------------
@@ -860,11 +869,15 @@ latch joins flops of the two clocks. The scan shift simulation runs every chain.
 Spare cells
 ===========
 
-Both levels carry spare cells in their base layers, so that a functional fix
-found after tape-out can be made in the metal layers alone. The slice's spares
-are part of the hardened slice, so all four copies carry them. The layout flow
-inserts them (``flow/spares.tcl``, at the start of placement), so the RTL and
-the synthesized netlists hold none.
+Spare cells in the base layers let a functional fix found after tape-out be made
+in the metal layers alone. The slice's spares are part of the hardened slice, so
+all four copies carry them. The layout flow inserts them (``flow/spares.tcl``, at
+the start of placement), so the RTL and the synthesized netlists hold none. Each
+level builds them only where ``spares_built`` is 1 in its settings. Both levels
+are built without them at present, because with them the top's route past
+descriptor SRAM 1 does not close (runs/016); the spare map then holds its header
+alone, and the own checks leave out the spare report. This section gives the
+plan that ``spares_built`` 1 builds.
 
 Each cluster holds one fixed mix, chosen for the changes that the block's
 control logic would take: a state bit or pipeline stage, an enable or a select,
