@@ -89,7 +89,8 @@ channels. Tries of the whole top to global route:
      - none
 
 Try D was taken. Repair on global routes then added 16,898 buffers against
-crosstalk over the slices, which no limit asks for, and setup fell from
+crosstalk on 15,113 of the top's nets, over the slices, which no limit asks for,
+and setup fell from
 -82.4 to -293.6 ps; that repair is now off. With the tree's skew bound at 50 ps,
 the top's registers sit at 382.6 to 433.7 ps at SS and the slices' clock pins at
 175.0 to 191.9 ps, so the slices' own registers land at about 401 to 418 ps.
