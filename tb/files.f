@@ -33,4 +33,5 @@ tb/psb_rng.sv
 tb/psb_ref_model.sv
 tb/psb_arbiter_wait_check.sv
 tb/psb_fifo_check.sv
+tb/psb_answer_order_check.sv
 tb/psb_tb.sv
