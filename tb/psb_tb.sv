@@ -44,11 +44,14 @@ module psb_tb;
   localparam int GEN_OVERWRITE = 1;
   localparam int GEN_NEWLINE = 2;
   localparam int GEN_RANDOM = 3;
+  localparam int GEN_STRESS = 4;
 
   localparam int LOAD_NONE = 0;
   localparam int LOAD_EVERY_OTHER = 1;
   localparam int LOAD_RANDOM = 2;
   localparam int LOAD_EVERY_CYCLE = 3;
+  localparam int LOAD_STRESS = 4;
+  localparam int LOAD_LINE = 5;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -240,12 +243,24 @@ module psb_tb;
   bit            arm_snoop = 0;
   int            arm_snoop_uid;
   bit [33:0]     arm_snoop_line;
+  int            arm_snoop_delay = 0;
+  longint        arm_snoop_at = -1;
 
   int            snoops_taken = 0;
   int            timed_uid[4];
   int            timed_delay[4];
   bit [33:0]     timed_line[4];
   longint        timed_at[4];
+
+  // loads of one line, and lines whose data recently left mesh out
+  bit [33:0]     load_line[4];
+  bit [33:0]     recent_out[4][$];
+  int            watch_uid[4];
+  int            watch_loads[4];
+  int            recent_loads = 0;
+  int            stress_consumer = 0;
+  bit            stress_new_lines = 0;
+  bit [33:0]     stress_lines[$];
 
   // measurement window
   bit            window_on = 0;
@@ -475,6 +490,22 @@ module psb_tb;
           void'(enqueue_malformed(rng.range(5)));
         end
       end
+      GEN_STRESS: begin
+        c = stress_consumer;
+        line = pool[c][rng.range(pool[c].size())];
+        if (rng.chance(2)) begin
+          if (!model.refill_open(line) && !refill_queued(line)) enqueue_refill(c, line, rng.range(64));
+          return;
+        end
+        p = pick_producer(c);
+        if (p < 0) return;
+        if (stress_new_lines) begin
+          line = line_of(c, REGION_NEW, int'(line[5:0]), 1000 + newline_index[c]);
+          newline_index[c]++;
+          stress_lines.push_back(line);
+        end
+        void'(enqueue_push(c, line, p, 1));
+      end
       default: ;
     endcase
   endfunction
@@ -501,6 +532,16 @@ module psb_tb;
         if (rng.chance(95)) line = pool[c][rng.range(pool[c].size())];
         else line = pool[(c + 2) % 4][rng.range(pool[(c + 2) % 4].size())];
       end
+      LOAD_STRESS: begin
+        if (!rng.chance(load_pct)) return;
+        if (recent_out[c].size() > 0 && rng.chance(50)) begin
+          line = recent_out[c][rng.range(recent_out[c].size())];
+          recent_loads++;
+        end else begin
+          line = pool[c][rng.range(pool[c].size())];
+        end
+      end
+      LOAD_LINE: line = load_line[c];
       default: return;
     endcase
     request.addr = {line, 6'(rng.next())};
@@ -553,8 +594,11 @@ module psb_tb;
         load_presenting[c] = 0;
         timed_uid[c] = 0;
         timed_at[c] = -1;
+        watch_uid[c] = 0;
+        recent_out[c].delete();
         for (int p = 0; p < 64; p++) reserved[c][p] = 0;
       end
+      arm_snoop_at = -1;
       out_was_stalled = 0;
       pop_was_stalled = '0;
       idle_failures = 0;
@@ -602,7 +646,8 @@ module psb_tb;
         if (head.reserved) reserved[head.consumer][head.producer]--;
         if (arm_snoop && int'(head.side[61:46]) == (arm_snoop_uid & 16'hFFFF)) begin
           arm_snoop = 0;
-          snoop_queue.push_back(arm_snoop_line);
+          if (arm_snoop_delay == 0) snoop_queue.push_back(arm_snoop_line);
+          else arm_snoop_at = cycle + arm_snoop_delay;
         end
         if (timed_uid[head.consumer] != 0 && int'(head.side[61:46]) == (timed_uid[head.consumer] & 16'hFFFF)) begin
           timed_uid[head.consumer] = 0;
@@ -611,12 +656,16 @@ module psb_tb;
       end
     end
 
-    // a load offered a set number of cycles after a push's second flit
+    // a load or a snoop offered a set number of cycles after a push's second flit
     for (int c = 0; c < 4; c++) begin
       if (timed_at[c] == cycle) begin
         load(c, timed_line[c], ANY);
         timed_at[c] = -1;
       end
+    end
+    if (arm_snoop_at == cycle) begin
+      snoop_queue.push_back(arm_snoop_line);
+      arm_snoop_at = -1;
     end
 
     // snoop port
@@ -630,6 +679,7 @@ module psb_tb;
     // load and pop ports
     for (int c = 0; c < 4; c++) begin
       if (ld_valid[c] && ld_ready[c] === 1'b1) begin
+        if (watch_uid[c] != 0 && ld_addr[c][39:6] == model.ver[watch_uid[c]].line && model.ver[watch_uid[c]].given) watch_loads[c]++;
         model.load_accept(c, ld_addr[c], load_queue[c][0].outcome);
         void'(load_queue[c].pop_front());
         load_presenting[c] = 0;
@@ -648,6 +698,10 @@ module psb_tb;
       fail("mesh out flit changed or withdrawn before it was taken");
     if (mesh_out_valid === 1'b1 && mesh_out_ready) begin
       model.mesh_out(mesh_out_side, mesh_out_flit);
+      if (mesh_out_side[3] && mesh_out_side[2:0] inside {WRITEBACK, SNOOP_DATA, REFILL_DATA}) begin
+        recent_out[mesh_out_side[11:10]].push_back(mesh_out_side[45:12]);
+        if (recent_out[mesh_out_side[11:10]].size() > 4) void'(recent_out[mesh_out_side[11:10]].pop_front());
+      end
       if (window_on) window_out_flits++;
       out_flits++;
       if (mesh_out_side[3] && out_first_cycle >= 0 && cycle > out_first_cycle + 1) out_split_messages++;
@@ -2305,6 +2359,248 @@ module psb_tb;
     check_registers();
   endtask
 
+  // Loads of evicted lines and of a line pushed behind a flagged push
+
+  localparam int ROUTE_WRITEBACK = 0;
+  localparam int ROUTE_SNOOP = 1;
+  localparam int ROUTE_REFILL = 2;
+
+  // Hold mesh out and evict two lines, whose writebacks fill the gather's beat
+  // buffers of the slice and leave every victim entry free.
+  task automatic fill_gather(int c);
+    hold_mesh_out();
+    stuff(c, 2);
+    wait_mesh_in_sent(3000);
+    wait_cycles(100);
+  endtask
+
+  // Fillers overwrite stashed lines in place, so none of them evicts. Their nine
+  // sets lie between 20 and 31, away from the sets of the eviction stress.
+  localparam int FILLER_SETS[9] = '{20, 22, 23, 24, 26, 27, 28, 30, 31};
+
+  function automatic bit [33:0] filler_line(int c, int index);
+    return fill_line(c, FILLER_SETS[index % 9], (index / 9) % 4);
+  endfunction
+
+  // A new line evicts V while its own write waits behind a push whose line is
+  // still leaving as a snoop answer that mesh out holds back, and behind
+  // fillers up to the last free push entry. V's data then leaves mesh out, as a
+  // writeback or as the answer of a snoop or refill notice that took the unsent
+  // writeback, long before the new line is written. Loads of V are offered in
+  // every cycle, and each one accepted after V's data left must miss.
+  task automatic case_evicted_line(int c, int route);
+    bit [33:0] victim;
+    bit [33:0] leaving;
+    bit [33:0] incoming;
+    int victim_uid;
+    int uid;
+    int fillers;
+    int kind;
+    int errors;
+    string name;
+    victim = fill_line(c, 2 + 6 * route, 1);
+    leaving = fill_line(c, 4 + 6 * route, 0);
+    kind = (route == ROUTE_WRITEBACK) ? WRITEBACK : (route == ROUTE_SNOOP) ? SNOOP_DATA : REFILL_DATA;
+    name = (route == ROUTE_WRITEBACK) ? "writeback" : (route == ROUTE_SNOOP) ? "snoop answer" : "refill answer";
+    fillers = PENDING_ENTRIES_DEFAULT - 2;
+    errors = model.errors;
+    $display("[%0.1f ns] case: consumer %0d evicts a line whose %s leaves mesh out before the new line is written, %0d fillers",
+             now_ns(), c, name, fillers);
+
+    fill_gather(c);
+
+    // make V the only loaded way of its set
+    victim_uid = model.newest_uid(victim);
+    load(c, victim, HIT);
+    wait_cycles(20);
+
+    // a snoop takes a line whose push then waits for the answer to leave
+    snoop_queue.push_back(leaving);
+    wait_cycles(40);
+    push(c, leaving, uid);
+    for (int i = 0; i < fillers; i++) push_line(c, filler_line(c, i));
+    incoming = new_line(c, int'(victim[5:0]));
+    push(c, incoming, uid);
+    wait_mesh_in_sent(3000);
+
+    // load V in every cycle from here on
+    load_line[c] = victim;
+    load_generator[c] = LOAD_LINE;
+    watch_uid[c] = victim_uid;
+    watch_loads[c] = 0;
+    wait_cycles(40);
+    if (route == ROUTE_SNOOP) snoop_queue.push_back(victim);
+    if (route == ROUTE_REFILL) enqueue_refill(c, victim, 30 + c);
+    wait_cycles(150);
+    release_ports();
+    wait_cycles(300);
+    load_generator[c] = LOAD_NONE;
+    watch_uid[c] = 0;
+    quiesce(4000, "evicted line");
+
+    check(model.count_out(victim, kind) == 1 && model.out_uid(victim, kind) == victim_uid,
+          $sformatf("evicted line: consumer %0d line %h did not leave as a %s with its pushed data, case not reached", c, victim, name));
+    check(watch_loads[c] >= 20,
+          $sformatf("evicted line: only %0d loads of consumer %0d line %h followed its %s, case not reached", watch_loads[c], c, victim, name));
+    $display("evicted line: %0d loads of line %h after its %s left mesh out, %0d errors", watch_loads[c], victim, name,
+             model.errors - errors);
+    case_lines.push_back(victim);
+    case_lines.push_back(leaving);
+    case_lines.push_back(incoming);
+  endtask
+
+  // Pushes and loads of one consumer, 16 sets of six lines each, with a few
+  // snoops and refill notices. Mesh out is held for 800 of every 2,300 cycles,
+  // and while it is held new lines are pushed into the full sets. Half the
+  // loads go to lines whose data has just left mesh out.
+  task automatic case_eviction_stress(int c);
+    bit [33:0] lines[$];
+    int writebacks;
+    int errors;
+    $display("[%0.1f ns] case: consumer %0d pushes and loads 16 sets of six lines, mesh out held 800 of every 2300 cycles",
+             now_ns(), c);
+    pool[c].delete();
+    for (int s = 0; s < 16; s++) begin
+      for (int t = 0; t < 6; t++) pool[c].push_back(line_of(c, REGION_POOL, 4 * s + 1, t));
+    end
+    writebacks = model.count_kind(WRITEBACK);
+    errors = model.errors;
+    recent_loads = 0;
+    stress_consumer = c;
+    mesh_gap_pct = 10;
+    load_pct = 90;
+    snoop_pct = 1;
+    mesh_generator = GEN_STRESS;
+    load_generator[c] = LOAD_STRESS;
+    for (int period = 0; period < 3; period++) begin
+      out_policy = READY_ALWAYS;
+      stress_new_lines = 0;
+      wait_cycles(1500);
+      $display("[%0.1f ns] eviction stress: mesh out held, period %0d", now_ns(), period);
+      out_policy = READY_HOLD;
+      stress_new_lines = 1;
+      wait_cycles(800);
+    end
+    stress_new_lines = 0;
+    quiesce(10000, "eviction stress");
+    mesh_gap_pct = 0;
+    writebacks = model.count_kind(WRITEBACK) - writebacks;
+    $display("eviction stress: %0d writebacks, %0d loads of lines whose data had just left mesh out, %0d new lines, %0d errors",
+             writebacks, recent_loads, stress_lines.size(), model.errors - errors);
+    check(writebacks > 100, $sformatf("eviction stress: only %0d writebacks", writebacks));
+    check(recent_loads > 500, $sformatf("eviction stress: only %0d loads of lines that had just left", recent_loads));
+    foreach (pool[c][i]) lines.push_back(pool[c][i]);
+    foreach (stress_lines[i]) lines.push_back(stress_lines[i]);
+    sweep(lines, "eviction stress");
+  endtask
+
+  task automatic run_writeback_loads();
+    case_eviction_stress(0);
+    fill_all();
+    for (int route = 0; route < 3; route++) begin
+      for (int c = 0; c < 4; c++) case_evicted_line(c, route);
+    end
+    quiesce(6000, "writeback_loads");
+    sweep(case_lines, "writeback_loads");
+    check_registers();
+  endtask
+
+  // Two pushes of X to one consumer, the older one flagged by a snoop while its
+  // write waits for the SRAMs, which loads of another line take in every cycle.
+  // The gather's beat buffers of the slice are full of writebacks that mesh out
+  // holds back, so the snoop answer stays in the slice. The younger push must
+  // not be written, nor its descriptor posted, before that answer has left. Its
+  // descriptor can therefore be popped only after the writebacks ahead of the
+  // answer have left mesh out, and every load of X after that pop must hit.
+  localparam int PAIR_GAP = 15;
+
+  task automatic case_flagged_pair(int c, int delay);
+    bit [33:0] line;
+    bit [33:0] other;
+    int older;
+    int younger;
+    int taken;
+    int waited;
+    int held_pops;
+    int mark;
+    int found;
+    longint ahead;
+    line = fill_line(c, 4 + delay, 2);
+    other = fill_line(c, 20, 0);
+    $display("[%0.1f ns] case: consumer %0d pushes a line twice, a snoop %0d cycles behind the first, mesh out held", now_ns(), c, delay);
+    fill_gather(c);
+    load_line[c] = other;
+    load_generator[c] = LOAD_LINE;
+    wait_cycles(20);
+
+    // the older push, with a snoop some cycles behind its second flit
+    taken = snoops_taken;
+    push(c, line, older);
+    arm_snoop_uid = older;
+    arm_snoop_line = line;
+    arm_snoop_delay = delay;
+    arm_snoop = 1;
+    waited = 0;
+    while (snoops_taken == taken && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    arm_snoop_delay = 0;
+    check(snoops_taken > taken, $sformatf("flagged pair: the snoop behind consumer %0d's first push was not taken", c));
+
+    // the younger push, well outside the window of the snoop
+    wait_cycles(PAIR_GAP);
+    push(c, line, younger);
+    mark = model.out_log.size();
+    held_pops = 0;
+    for (int i = 0; i < 300; i++) begin
+      @(negedge core_clk);
+      if (model.popped(younger) && held_pops < 8) begin
+        load(c, line, HIT);
+        held_pops++;
+      end
+    end
+    release_ports();
+    wait_popped(younger, 2000, "flagged pair");
+    for (int i = 0; i < 8; i++) begin
+      load(c, line, HIT);
+      wait_cycles(3);
+    end
+    wait_cycles(20);
+    load_generator[c] = LOAD_NONE;
+    quiesce(4000, "flagged pair");
+
+    // The two writebacks that wait in the gather are the first of the consumer
+    // to leave once mesh out is released.
+    ahead = -1;
+    found = 0;
+    for (int i = mark; i < model.out_log.size() && found < 2; i++) begin
+      if (model.out_log[i].kind == WRITEBACK && int'(model.out_log[i].line[33:32]) == c) begin
+        ahead = model.out_log[i].cycle;
+        found++;
+      end
+    end
+    check(found == 2, $sformatf("flagged pair: %0d writebacks of consumer %0d left after the release, expected 2", found, c));
+    check(model.out_uid(line, SNOOP_DATA) == older,
+          $sformatf("flagged pair: the snoop of consumer %0d line %h did not return the first push's data", c, line));
+    check(model.ver[younger].settled > ahead,
+          $sformatf("flagged pair: consumer %0d's second push of line %h was popped in cycle %0d, before the writebacks ahead of the snoop answer left mesh out (cycle %0d)",
+                    c, line, model.ver[younger].settled, ahead));
+    $display("flagged pair: second push popped %0d cycles after the last writeback ahead of the answer, %0d loads while mesh out was held",
+             model.ver[younger].settled - ahead, held_pops);
+    case_lines.push_back(line);
+  endtask
+
+  task automatic run_flagged_pair();
+    fill_all();
+    for (int delay = 0; delay <= 3; delay++) begin
+      for (int c = 0; c < 4; c++) case_flagged_pair(c, delay);
+    end
+    quiesce(6000, "flagged_pair");
+    sweep(case_lines, "flagged_pair");
+    check_registers();
+  endtask
+
   // A pop's decrement reaches the credit counter while the next push of the
   // same producer waits between its two flits. That push is checked against
   // the decremented count, so two more pushes then fit in the limit of 2.
@@ -2572,10 +2868,13 @@ module psb_tb;
       case_index[c] = 0;
       timed_uid[c] = 0;
       timed_at[c] = -1;
+      watch_uid[c] = 0;
+      watch_loads[c] = 0;
       for (int p = 0; p < 64; p++) reserved[c][p] = 0;
     end
     set_pool(3, 6);
     $display("run %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+    $display("push entries per slice: %0d", PENDING_ENTRIES_DEFAULT);
 
     // release both resets
     #(50ns);
@@ -2594,6 +2893,8 @@ module psb_tb;
       "collide_b": run_collide_b();
       "regs": run_regs();
       "random": run_random();
+      "writeback_loads": run_writeback_loads();
+      "flagged_pair": run_flagged_pair();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

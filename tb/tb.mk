@@ -7,7 +7,7 @@ TB_BUILD = $(BUILD)/tb
 
 # One entry per run, with commas between plusargs (the run names the sign-off uses).
 TB_RUNS = test=workload test=evict test=resets test=collide_a test=collide_b test=regs \
-          test=random,seed=1 test=random,seed=2 test=random,seed=3
+          test=random,seed=1 test=random,seed=2 test=random,seed=3 test=writeback_loads test=flagged_pair
 
 # A run passes when the simulator exits 0, no line says BENCH FAIL and the last BENCH line
 # says BENCH PASS. The arbiter's wait check and the FIFO check in tb/ report by $error, which
