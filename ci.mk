@@ -25,7 +25,8 @@ test-layout: place-slice
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory equiv-slice
 
-test: test-function-psb_slice test-function-psb_top test-early-psb_slice test-early-psb_top test-layout formal sim-fifo-mutant
+test: test-function-psb_slice test-function-psb_top test-early-psb_slice test-early-psb_top test-layout formal sim-fifo-mutant \
+      sim-entries-32
 	@echo "test: every check passed"
 
 .PHONY: test test-layout test-early-psb_slice test-early-psb_top

@@ -101,4 +101,37 @@ sim-fifo-mutant:
 	echo "sim-fifo-mutant: $(FIFO_MUTANT_RUN) on the mutant: FAIL, as it must"; \
 	grep -m 1 'u_request_fifo.u_fifo_check: writer refused' $$log
 
-.PHONY: sim sim-verilator sim-seeds sim-fifo-mutant
+# The ordering runs and the random runs at 32 push entries per slice, the most that
+# the interface specification accepts. The package sets the count as a constant, so
+# the runs use a copy of it with the count replaced, and a list of sources that names
+# the copy.
+ENTRIES_32_RUNS = test=writeback_loads test=flagged_pair test=random,seed=1 test=random,seed=2 test=random,seed=3
+ENTRIES_32_DIR = $(TB_BUILD)/entries_32
+
+sim-entries-32:
+	@mkdir -p $(ENTRIES_32_DIR)
+	@package=$$(grep -m 1 'psb_pkg\.sv$$' $(TB_FILES)); \
+	test -n "$$package" || { echo "sim-entries-32: $(TB_FILES) lists no psb_pkg.sv"; exit 1; }; \
+	sed 's/PENDING_ENTRIES_DEFAULT = [0-9]*;/PENDING_ENTRIES_DEFAULT = 32;/' $$package > $(ENTRIES_32_DIR)/psb_pkg.sv; \
+	grep -q 'PENDING_ENTRIES_DEFAULT = 32;' $(ENTRIES_32_DIR)/psb_pkg.sv || \
+	  { echo "sim-entries-32: $$package sets no PENDING_ENTRIES_DEFAULT"; exit 1; }; \
+	sed "s#^$$package\$$#$(ENTRIES_32_DIR)/psb_pkg.sv#" $(TB_FILES) > $(ENTRIES_32_DIR)/files.f; \
+	grep -q '^$(ENTRIES_32_DIR)/psb_pkg.sv$$' $(ENTRIES_32_DIR)/files.f || \
+	  { echo "sim-entries-32: the list of sources does not name the copy of the package"; exit 1; }
+	@failed=0; \
+	for run in $(ENTRIES_32_RUNS); do \
+	  log=$(ENTRIES_32_DIR)/$$run.log; \
+	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
+	  start=$$(date +%s%N); \
+	  $(SIM_RUN) $(SIM_FILES) $(ENTRIES_32_DIR)/files.f $(SIM_TOP) $(TB_TOP) $(SIM_SEED) 1 $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk "BEGIN { printf \"%.2f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
+	  if ! grep -q '^push entries per slice: 32$$' $$log; then \
+	    echo "sim-entries-32 $$run: FAIL, the bench did not see 32 push entries (log $$log)"; failed=$$((failed + 1)); \
+	  elif $(TB_VERDICT); then echo "sim-entries-32 $$run: pass, $$seconds s"; \
+	  else echo "sim-entries-32 $$run: FAIL, $$seconds s (log $$log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "sim-entries-32: $$failed runs failed"; \
+	test $$failed -eq 0
+
+.PHONY: sim sim-verilator sim-seeds sim-fifo-mutant sim-entries-32
