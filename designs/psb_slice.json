@@ -62,7 +62,9 @@
       "+test=regs",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=writeback_loads",
+      "+test=flagged_pair"
     ],
     "timescale": "1ns/1ps"
   },
