@@ -2,7 +2,11 @@
 
 set stage abstract
 source flow/open.tcl
-read_db $build_dir/eco.odb
+if {[info exists block_eco] && $block_eco} {
+  read_db $build_dir/block_eco.odb
+} else {
+  read_db $build_dir/eco.odb
+}
 tool_settings
 
 # Constraints without the port drivers, which the arcs of a timing view would otherwise

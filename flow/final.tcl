@@ -3,7 +3,11 @@
 set stage final
 set corners {SS TT FF}
 source flow/open.tcl
-read_db $build_dir/eco.odb
+if {[info exists block_eco] && $block_eco} {
+  read_db $build_dir/block_eco.odb
+} else {
+  read_db $build_dir/eco.odb
+}
 tool_settings
 set ::clock_tree_built 1
 read_timing_setup

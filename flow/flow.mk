@@ -9,9 +9,9 @@ RTL_psb_top := rtl/psb_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard
 LAYOUT_COMMON := flow/open.tcl flow/asap7.cfg.tcl $(PNR_INPUTS)
 SLICE_VIEWS := $(SLICE_BUILD)/abstract/psb_slice.lef $(foreach corner,SS TT FF,$(SLICE_BUILD)/abstract/psb_slice_$(corner).lib)
 
-# The top is laid out through its clock window stage against release 1.2's slice, built
-# from the RTL with flow/psb_slice_base.patch in a folder of its own. Both slices have
-# one abstract. The closing stage, the final stage and the views read the slice as built.
+# The top is laid out and closed against release 1.2's slice, built from the RTL with
+# flow/psb_slice_base.patch in a folder of its own. Both slices have one abstract. The
+# block repair stage, the final stage and the views read the slice as built.
 SLICE_BASE_BUILD := $(BUILD)/base/psb_slice
 SLICE_BASE_VIEWS := $(SLICE_BASE_BUILD)/abstract/psb_slice.lef $(foreach corner,SS TT FF,$(SLICE_BASE_BUILD)/abstract/psb_slice_$(corner).lib)
 PLAN_VIEWS_psb_slice :=
@@ -90,14 +90,14 @@ $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/$(1).cfg.t
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
 	$$(call run_step,$(1),route,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/route.tcl)
 
-$(BUILD)/$(1)/eco.inputs: $(ECO_START_$(1)) flow/eco.tcl flow/eco_common.tcl flow/eco_fix.tcl flow/eco_clock.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/eco.inputs: $(ECO_START_$(1)) flow/eco.tcl flow/eco_common.tcl flow/eco_fix.tcl flow/eco_clock.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(PLAN_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 # Further routing where violations remain, and timing repair on the extracted wires
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.inputs
 	$$(call run_step,$(1),eco,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/eco.tcl)
 
-$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/eco.odb flow/final.tcl flow/spare_map.tcl $(BLOCK_SPARE_MAPS_$(1)) flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/final.inputs: $(FINAL_START_$(1)) flow/final.tcl flow/spare_map.tcl $(BLOCK_SPARE_MAPS_$(1)) flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 # The layout, netlist and parasitics of a level, and its clock and timing reports
@@ -110,7 +110,7 @@ $(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/final/$(1).def scripts/merge_gds.py $(GD
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/gds.inputs
 	$$(call run_step,$(1),gds,$(call GDS_MERGE,$(1)))
 
-$(BUILD)/$(1)/views.inputs: $(BUILD)/$(1)/eco.odb flow/abstract.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/views.inputs: $(FINAL_START_$(1)) flow/abstract.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(LAYOUT_COMMON) $(BLOCK_VIEWS_$(1)) FORCE
 	$$(stamp_inputs)
 
 # Abstract and timing views of a routed level, each corner in a session of its own
@@ -124,6 +124,17 @@ endef
 # Clock windows on the routed top, ahead of its closing stage
 ECO_START_psb_slice := $(SLICE_BUILD)/route.odb
 ECO_START_psb_top := $(TOP_BUILD)/window.odb
+
+# The database that the final stage and the views read: the top's is repaired against
+# the slice as built, after its closing stage against release 1.2's slice
+FINAL_START_psb_slice := $(SLICE_BUILD)/eco.odb
+FINAL_START_psb_top := $(TOP_BUILD)/block_eco.odb
+
+$(TOP_BUILD)/block_eco.inputs: $(TOP_BUILD)/eco.odb flow/block_eco.tcl flow/psb_top.cfg.tcl constraints/psb_top.sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(SLICE_VIEWS) FORCE
+	$(stamp_inputs)
+
+$(TOP_BUILD)/block_eco.odb: $(TOP_BUILD)/block_eco.inputs
+	$(call run_step,psb_top,block_eco,DESIGN=psb_top BUILD_DIR=$(TOP_BUILD) $(PNR) flow/block_eco.tcl)
 
 $(TOP_BUILD)/window.inputs: $(TOP_BUILD)/route.odb flow/clock_window.tcl flow/eco_common.tcl flow/psb_top.cfg.tcl constraints/psb_top.sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(SLICE_BASE_VIEWS) FORCE
 	$(stamp_inputs)

@@ -3,12 +3,13 @@
 # Views
 # The four slices are the routed slice's abstract and its timing view at each corner.
 set level_macros {fakeregfile_128x64}
-# Slice views: release 1.2's slice through the clock window stage, the slice as built
-# after it (flow/flow.mk)
+# Slice views: release 1.2's slice through the closing stage, the slice as built in the
+# block repair stage after it and in every later step (flow/flow.mk)
 set slice_views [file join [file dirname $build_dir] psb_slice abstract]
-if {[info exists stage] && $stage in {floorplan pdn place cts route window}} {
+if {[info exists stage] && $stage in {floorplan pdn place cts route window eco}} {
   set slice_views [file join [file dirname $build_dir] base psb_slice abstract]
 }
+set block_eco 1
 set block_views [list [dict create lef $slice_views/psb_slice.lef \
   libs [dict create SS $slice_views/psb_slice_SS.lib TT $slice_views/psb_slice_TT.lib FF $slice_views/psb_slice_FF.lib] \
   gds [file join [file dirname $build_dir] psb_slice final psb_slice.gds]]]
