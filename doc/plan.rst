@@ -575,12 +575,16 @@ every 0.187 um of its 138.5 um edge on average.
 The slice's pins stand at fixed places, which ``flow/psb_slice_pins.txt`` lists.
 ``scripts/pin_places.tcl`` wrote the list from the floorplan of release 1.2's
 slice, and the slice's floorplan stage places every pin from it. A change inside
-the slice therefore leaves its abstract as it is. The top is laid out through
-its clock window stage against the views of release 1.2's slice, which make
-builds from a copy of the RTL with ``flow/psb_slice_base.patch``. From the
-closing stage on, the top reads the views of the slice as built, and the
-sign-off times the whole design flat. When the slice's own ports or timing
-budgets change, the top must be laid out again against the new views.
+the slice therefore leaves its abstract as it is. The top is laid out and
+closed against the views of release 1.2's slice, which make builds from a copy
+of the RTL with ``flow/psb_slice_base.patch``. The block repair stage
+(``flow/block_eco.tcl``) then reads the closed top with the views of the slice
+as built and repairs setup and hold on the routed wires, and every later step
+and the sign-off use the slice as built. The two slices meet the same port
+budgets, but their port timing differs by up to about 140 ps, so the top's
+closing stage is not run against the new views: there its repair went to the
+slice ports and left the gather's paths 54 ps short (runs/017). When the slice's
+ports or budgets change, the top must be laid out again.
 
 Slice port budgets
 ------------------
