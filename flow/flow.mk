@@ -166,9 +166,9 @@ $(eval $(call level_stages,psb_slice))
 $(eval $(call level_stages,psb_top))
 
 # Cells of the top by stage and purpose, counted from each stage's database
-census-top: $(TOP_BUILD)/eco.odb
+census-top: $(TOP_BUILD)/block_eco.odb
 	@rm -f $(TOP_BUILD)/reports/cell_census.txt
-	@for stage in place cts route window eco; do \
+	@for stage in place cts route window eco block_eco; do \
 	  echo "census-top: counting $$stage"; \
 	  BUILD_DIR=$(TOP_BUILD) STAGE=$$stage REPORT=$(TOP_BUILD)/reports/cell_census.txt \
 	    $(PNR) scripts/cell_census.tcl > $(TOP_BUILD)/logs/census_$$stage.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/census_$$stage.log; exit 1; }; \
