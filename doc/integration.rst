@@ -16,9 +16,9 @@ Figures marked (estimate) rest on the slice's abstract or on the SRAMs'
 typical-only models. That covers every timing figure of a path through an SRAM
 or through the slice's timing view, every clock arrival that includes an SRAM
 clock pin, and every power and IR figure, which rest on the stated SRAM power.
-Each measured figure names the run that made it. The layout of runs/015 is the
-last one measured. It was built again from synthesis, with the slice's SRAM
-clocks, the top's hold repair and its clock window stage changed. Figures of
+Each measured figure names the run that made it. The layout of runs/017 is the
+last one measured: the mended slice, and the top laid out and closed against
+release 1.2's slice and repaired against the mended one. Figures of
 the outline and pins, which it did not change, still name runs/009 or
 runs/012.
 
@@ -132,7 +132,7 @@ the cluster delivers the clock to the neighbouring cores and to the mesh router
 600 ps after the moment at which it reaches this pin at SS, the cluster's
 balance point, and its own sinks are placed there. At FF it assumes
 600 ps x L(FF) / L(SS), the block's own ratio of fast to slow mean insertion
-(360.9 ps on runs/015), until you state the cluster's fast figure. Skew is
+(360.9 ps on runs/017), until you state the cluster's fast figure. Skew is
 counted across both levels, from the earliest to the latest sink of the block.
 Each sink counts at its mean arrival, midway between its early and late
 arrival.
@@ -143,43 +143,44 @@ arrival.
 
    * - Insertion from the ``core_clk`` pin
      - Plan at SS
-     - runs/015 at SS
-     - runs/015 at FF
+     - runs/017 at SS
+     - runs/017 at FF
    * - every flop and SRAM clock pin
      - 500 to 600 ps
-     - 532.3 to 588.7 ps
-     - 315.3 to 361.6 ps
+     - 532.3 to 598.4 ps
+     - 315.3 to 368.6 ps
    * - mean of all sinks
      - about 565 ps
-     - 566.7 ps
-     - 340.9 ps
+     - 570.9 ps
+     - 343.4 ps
    * - registers on ``core_clk`` port paths
      - 550 to 600 ps
-     - 552.1 to 582.5 ps
-     - 325.4 to 358.7 ps
+     - 552.1 to 591.3 ps
+     - 325.4 to 360.1 ps
    * - skew across both levels
      - at most 100 ps
-     - 56.4 ps
-     - 46.3 ps
+     - 66.1 ps
+     - 53.3 ps
    * - latest late arrival, 5% derate on the whole clock path
      - not a bar
-     - 630.7 ps
-     - 387.4 ps
+     - 639.8 ps
+     - 393.8 ps
 
 The trunk between the pin and the first branch carries 13 clock buffers, and
 ``ring_clk`` has a trunk of its own that brings its registers to the same mean,
 because the tester drives both clocks in step in shift. Each slice's clock pin
-arrives at 367.4 to 369.0 ps at SS, so that its load port and scan registers
-stand over 550 ps and its latest sink, 218 ps behind the pin, under 590 ps.
+arrives at 367.6 to 371.0 ps at SS (runs/017), so that its load port and scan
+registers stand over 550 ps and its latest sink, 227 ps behind the pin, under
+600 ps.
 After routing, the leaves of the top's own port registers that stood under
 550 ps were raised to it, and the latest leaves were brought under 590 ps. The
 top's closing stage then moves registers that launch paths near its setup
 margin to earlier leaves, and puts buffers in front of early leaves whose
-registers capture such paths (Glasgow-PSB specification, Clock plan). The top's
-setup closure rests on those arrivals, so a later change to the clock must keep
-them. The derate is not held to the 600 ps cap: the ports' timing against the
+registers capture such paths (Glasgow-PSB specification, Clock plan); on
+runs/017 it found no path near the margin and moved nothing. A later change to
+the clock must keep the arrivals that these stages set. The derate is not held to the 600 ps cap: the ports' timing against the
 cluster's clock, with on-chip variation on the whole clock path, carries it,
-and passes at SS and FF (runs/015).
+and passes at SS and FF (runs/017).
 
 The clock report (``make own-clock``, in ``build/own/clock_report.txt``) is part
 of the hand-off. It gives these figures at SS and FF, each port interface's
@@ -300,7 +301,7 @@ A cluster register that captures an output is clocked at E, which stands D
 after the block's mean, so an output needs D more hold against the cluster than
 against the mean, and no term of the derivation eases it. The closing stage therefore asks the ``core_clk`` outputs
 for 30 ps more hold than the sign-off does. Against the cluster's clock the
-outputs hold by +13.0 ps at FF on runs/015 (``mesh_out_flit[119]``). The ``ring_*`` inputs keep 0 ps, because the register ring's
+outputs hold by +8.5 ps at FF on runs/017 (``cons1_ld_data[48]``). The ``ring_*`` inputs keep 0 ps, because the register ring's
 balance point is not stated, and ``scan_in`` and ``scan_en`` keep 0 ps, because
 the tester launches them.
 
@@ -311,15 +312,15 @@ a bound of 1.0 ns from the pin to its two-flop synchronizers, with the clock
 latency left out and no hold check. In ``shift`` the tester drives them in step
 with its clock, with 4.0 ns of input delay.
 
-On runs/015 flat timing against the mean meets setup and hold in both modes at
-SS and FF (``func`` at SS: setup +21.1 ps, hold +25.8 ps; at FF hold +10.5 ps;
-estimate). Against the cluster's clock, with D at 33.3 ps at SS and 20.0 ps at
-FF, every check passes at SS and FF. Input setup at SS is +29.3 ps, from
-``mesh_out_ready`` into the gather's fill count, and output hold at FF, the
-worst, +13.0 ps. ``scan_en``
+On runs/017 flat timing against the mean meets setup and hold in both modes at
+SS and FF (``func`` at SS: setup +7.0 ps, hold +25.8 ps; at FF hold +12.0 ps;
+estimate). Against the cluster's clock, with D at 29.1 ps at SS and 17.5 ps at
+FF, every check passes at SS and FF. Input setup at SS is +19.0 ps, from
+``scan_en`` into a slice's scan enables, and output hold at FF, the worst,
++8.5 ps. ``scan_en``
 reached slice 3's scan enables 4.7 ps late on runs/010; the top's closing stage
 reads its budget 60 ps later and closes that route against the cluster's clock.
-Output hold is +35.0 ps at SS and +13.0 ps at FF (estimate).
+Output hold is +34.8 ps at SS and +8.5 ps at FF on runs/017 (estimate).
 
 Every timing figure in these notes is without crosstalk. The router's and the
 timing repair's buffers against crosstalk are turned off in every layout stage,

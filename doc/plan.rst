@@ -697,8 +697,10 @@ standing leaf and a raised leaf stays at or before the mean. On runs/010 the
 stage moved the gather's read pointers ``read_pointer[6]`` and
 ``read_pointer[7]`` 17.1 and 17.5 ps earlier, onto one leaf, and raised a leaf
 of the gather's output registers, which came 17.2 ps before the mean, by one
-buffer. The top's setup closure rests on this stage. Which registers it moved
-on the release layout of runs/015 is not recorded.
+buffer, and the top's setup closure rested on those moves. On the layout of
+runs/017, whose closing stage runs on release 1.2's database, both passes
+found no register to move and no leaf to raise, since the repair ahead of them
+had left the worst setup at +21.1 ps, outside the 20 ps margin.
 
 External clock check
 --------------------

@@ -380,6 +380,61 @@ its count of placed cells.
      -
      -
      -
+   * - 017
+     - 26cc0ab
+     - slice, ordering mend, record run
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +105.2
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 41,508
+     - 7,150
+   * - 017
+     - ee84a4a
+     - top against the mended slice, its pins placed anew
+     - global route, stopped on overflow (up to 139%)
+     -
+     -
+     -
+     - 139%
+     -
+     -
+     -
+   * - 017
+     - 34d4c44
+     - top against the mended slice, its pins from the list
+     - detailed route, 1,082 violations at descriptor SRAM 1, stopped
+     - -88.1 at global route
+     -
+     -
+     - 0
+     - 1,082
+     -
+     -
+   * - 017
+     - 26cc0ab
+     - top against release 1.2's slice, closed against the mended one
+     - closing stage, setup short
+     - -54.4
+     -
+     - +12.0
+     - 0
+     - 0
+     -
+     -
+   * - 017
+     - e0cf2a2
+     - top closed against release 1.2's slice, block repair stage, record run
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +21.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 55,678
+     - 9,375
 
 Records
 =======
@@ -424,3 +479,7 @@ Records
   report, the credit table's region, the slice signed off with its spares, and
   the top's route past descriptor SRAM 1, which no placement with the spares
   closed.
+- `017 <017-slice-ordering.rst>`_: the slice's ordering mend and its tests, the
+  slice's pins from a list, the top laid out and closed against release 1.2's
+  slice and repaired against the mended one, and the record runs of both
+  levels.
