@@ -227,7 +227,10 @@ under checks that now pass, which the sign-off fails.
 The excerpts are ``reports/psb_slice_017_record.txt`` and
 ``reports/psb_top_017_record.txt``; the own checks' reports are
 ``reports/clock_report_017.txt`` and ``reports/flat_timing_017.txt``, and the
-top's census ``reports/cell_census_017.txt``. Every own check passed but the
+top's census ``reports/cell_census_017.txt``. ``make handoff`` in the same
+build at commit 090141c wrote the manifests ``reports/handoff_psb_slice_017.txt``
+and ``reports/handoff_psb_top_017.txt`` without running any layout stage again,
+so that commit's layout inputs equal those of e0cf2a2. Every own check passed but the
 slice's stated insertion in ``make own-clock`` (221.0 ps against 196 ps within
 25 ps), and every self-test failed on its bad input (``make own-selftest``).
 
