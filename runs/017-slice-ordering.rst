@@ -191,7 +191,7 @@ under checks that now pass, which the sign-off fails.
      - +20.2 ps, +10.1 ps
      - +21.0 ps, +10.1 ps
      - at least 0
-   * - flat setup and hold against the mean, ``func``
+   * - flat setup at SS and hold at FF against the mean, ``func``
      - +21.1 ps (SS), +10.5 ps (FF)
      - +7.0 ps (SS), +12.0 ps (FF)
      - at least 0
