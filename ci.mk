@@ -15,8 +15,9 @@ test-early-psb_slice: place-slice
 	$(SIGNOFF) run signoff/psb_slice.toml --early $(BUILD)/psb_slice/psb_slice.placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/psb_slice.early
 
 # The top is placed too, because its scan exceptions name paths that exist only
-# once the chains are stitched.
-test-early-psb_top: place-top
+# once the chains are stitched. The slice is built to its views, so that the top's
+# paths through it are judged.
+test-early-psb_top: place-top views-slice
 	$(SIGNOFF) run signoff/psb_top.toml --early $(BUILD)/psb_top/psb_top.placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/psb_top.early
 
 # Layout of the slice through global placement, held to the floorplan and proved equal
