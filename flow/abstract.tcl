@@ -2,11 +2,8 @@
 
 set stage abstract
 source flow/open.tcl
-if {[info exists block_eco] && $block_eco} {
-  read_db $build_dir/block_eco.odb
-} else {
-  read_db $build_dir/eco.odb
-}
+# The level's closed database, which the build names (FINAL_START in flow/flow.mk)
+read_db $::env(START_DB)
 tool_settings
 
 # Constraints without the port drivers, which the arcs of a timing view would otherwise

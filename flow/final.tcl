@@ -3,11 +3,8 @@
 set stage final
 set corners {SS TT FF}
 source flow/open.tcl
-if {[info exists block_eco] && $block_eco} {
-  read_db $build_dir/block_eco.odb
-} else {
-  read_db $build_dir/eco.odb
-}
+# The level's closed database, which the build names (FINAL_START in flow/flow.mk)
+read_db $::env(START_DB)
 tool_settings
 set ::clock_tree_built 1
 read_timing_setup

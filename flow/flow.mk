@@ -102,7 +102,7 @@ $(BUILD)/$(1)/final.inputs: $(FINAL_START_$(1)) flow/final.tcl flow/spare_map.tc
 
 # The layout, netlist and parasitics of a level, and its clock and timing reports
 $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1)_spares.txt &: $(BUILD)/$(1)/final.inputs
-	$$(call run_step,$(1),final,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/final.tcl)
+	$$(call run_step,$(1),final,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) START_DB=$(FINAL_START_$(1)) $(PNR) flow/final.tcl)
 
 $(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/final/$(1).def scripts/merge_gds.py $(GDS_BLOCKS_$(1)) FORCE
 	$$(stamp_inputs)
@@ -115,9 +115,9 @@ $(BUILD)/$(1)/views.inputs: $(FINAL_START_$(1)) flow/abstract.tcl flow/$(1).cfg.
 
 # Abstract and timing views of a routed level, each corner in a session of its own
 $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views.inputs
-	$$(call run_step,$(1),abstract_SS,CORNER=SS DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/abstract.tcl)
-	$$(call run_step,$(1),abstract_TT,CORNER=TT DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/abstract.tcl)
-	$$(call run_step,$(1),abstract_FF,CORNER=FF DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/abstract.tcl)
+	$$(call run_step,$(1),abstract_SS,CORNER=SS DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) START_DB=$(FINAL_START_$(1)) $(PNR) flow/abstract.tcl)
+	$$(call run_step,$(1),abstract_TT,CORNER=TT DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) START_DB=$(FINAL_START_$(1)) $(PNR) flow/abstract.tcl)
+	$$(call run_step,$(1),abstract_FF,CORNER=FF DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) START_DB=$(FINAL_START_$(1)) $(PNR) flow/abstract.tcl)
 
 endef
 
@@ -125,10 +125,23 @@ endef
 ECO_START_psb_slice := $(SLICE_BUILD)/route.odb
 ECO_START_psb_top := $(TOP_BUILD)/window.odb
 
-# The database that the final stage and the views read: the top's is repaired against
-# the slice as built, after its closing stage against release 1.2's slice
+# The database that the final stage and the views read: the slice's clock is repaired
+# after its closing stage, and the top is repaired against the slice as built after its
+# closing stage against release 1.2's slice. Release 1.2's slice, built for the top's
+# stages through the closing one, has no clock repair.
+SLICE_CLOCK_ECO ?= 1
+ifeq ($(SLICE_CLOCK_ECO),1)
+FINAL_START_psb_slice := $(SLICE_BUILD)/clock_eco.odb
+else
 FINAL_START_psb_slice := $(SLICE_BUILD)/eco.odb
+endif
 FINAL_START_psb_top := $(TOP_BUILD)/block_eco.odb
+
+$(SLICE_BUILD)/clock_eco.inputs: $(SLICE_BUILD)/eco.odb flow/clock_eco.tcl flow/eco_common.tcl flow/psb_slice.cfg.tcl constraints/psb_slice.sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) FORCE
+	$(stamp_inputs)
+
+$(SLICE_BUILD)/clock_eco.odb: $(SLICE_BUILD)/clock_eco.inputs
+	$(call run_step,psb_slice,clock_eco,DESIGN=psb_slice BUILD_DIR=$(SLICE_BUILD) $(PNR) flow/clock_eco.tcl)
 
 $(TOP_BUILD)/block_eco.inputs: $(TOP_BUILD)/eco.odb flow/block_eco.tcl flow/psb_top.cfg.tcl constraints/psb_top.sdc $(LAYOUT_COMMON) $(PNR_STEP_INPUTS) $(SLICE_VIEWS) FORCE
 	$(stamp_inputs)
@@ -152,7 +165,7 @@ $(BUILD)/base/rtl/psb_pkg.sv: $(BUILD)/base/rtl.inputs
 	patch -s -d $(BUILD)/base -p1 < flow/psb_slice_base.patch
 
 $(SLICE_BASE_VIEWS) &: $(BUILD)/base/rtl/psb_pkg.sv FORCE
-	$(MAKE) --no-print-directory BUILD=$(BUILD)/base RTL_DIR=$(BUILD)/base/rtl views-slice
+	$(MAKE) --no-print-directory BUILD=$(BUILD)/base RTL_DIR=$(BUILD)/base/rtl SLICE_CLOCK_ECO=0 views-slice
 
 views-slice-base: $(SLICE_BASE_VIEWS)
 

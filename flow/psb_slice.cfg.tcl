@@ -162,3 +162,16 @@ set eco_hold_margin 8
 set route_adjustments {{M2-M6 0.25}}
 set route_setup_margin 10
 set route_threads 8
+
+# Clock repair of the routed slice (flow/clock_eco.tcl)
+# The tree's root buffer stands 86 um from the clock pin and drives 13 loads, and its
+# stage takes 48 ps of the mean insertion at SS. Its SLVT twin, of the same outline and
+# pins, takes about 9 ps less from every sink without moving a wire. Leaves that then
+# arrive more than 8 ps before the mean, most of them those that hang on the root's own
+# net, get a leaf buffer in front, so that the slice's earliest port registers keep the
+# place in the top's clock window that the top's tree gives them.
+set clock_eco_root_master BUFx12f_ASAP7_75t_SL
+set clock_eco_leaf_early 8.0
+set clock_eco_leaf_step 12.0
+set clock_eco_leaf_buffers_max 2
+set clock_eco_leaf_buffer BUFx4_ASAP7_75t_L
