@@ -301,12 +301,14 @@ set scan_en_margin 60
 set scan_en_margin_stages {eco}
 
 # Output hold against the cluster's clock
-# The closing stage asks the core_clk outputs for 30 ps more hold than their budget.
-# With hold repaired on extracted wires alone, the flat timing against the cluster's
-# clock read -6.7 ps of hold at FF on consumer 1's pop descriptor, whose register stood
-# on an early leaf (runs/015).
+# The closing stage and the block repair stage ask the core_clk outputs for 30 ps more
+# hold than their budget, each against the slice views that it reads. With hold
+# repaired on extracted wires alone, the flat timing against the cluster's clock read
+# -6.7 ps of hold at FF on consumer 1's pop descriptor, whose register stood on an early
+# leaf (runs/015); with the margin in the closing stage alone, +3.8 ps at FF on a load
+# data output of slice 1 (runs/018).
 set output_hold_margin 30
-set output_hold_margin_stages {eco}
+set output_hold_margin_stages {eco block_eco}
 
 # Clock windows on the routed top (flow/clock_window.tcl)
 # The cluster's windows at SS, by mean arrival: every sink between 500 and 600 ps, the
