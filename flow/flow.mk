@@ -178,6 +178,20 @@ GDS_BLOCKS_psb_top := $(SLICE_BUILD)/final/psb_slice.gds
 $(eval $(call level_stages,psb_slice))
 $(eval $(call level_stages,psb_top))
 
+# Trials of the slice's clock tree on its closing-stage database, each in a session of
+# its own, for the record of runs/018 (scripts/clock_trials.tcl); no build step or
+# check reads them
+CLOCK_TRIALS := none pin_buffer:BUFx12f_ASAP7_75t_L pin_buffer:BUFx16f_ASAP7_75t_L root_at_pin \
+  root:BUFx16f_ASAP7_75t_L root:BUFx24_ASAP7_75t_L root:BUFx10_ASAP7_75t_SL root:BUFx16f_ASAP7_75t_SL \
+  flavor:1 root:BUFx12f_ASAP7_75t_SL flavor:0,1 flavor:0,1,2
+clock-trials: $(SLICE_BUILD)/eco.odb
+	@rm -f $(SLICE_BUILD)/reports/clock_trials.txt
+	@for trial in $(CLOCK_TRIALS); do \
+	  DESIGN=psb_slice BUILD_DIR=$(SLICE_BUILD) TRIAL=$$trial REPORT=$(SLICE_BUILD)/reports/clock_trials.txt \
+	    $(PNR) scripts/clock_trials.tcl > $(SLICE_BUILD)/logs/clock_trials.log 2>&1 || { tail -5 $(SLICE_BUILD)/logs/clock_trials.log; exit 1; }; \
+	  tail -1 $(SLICE_BUILD)/reports/clock_trials.txt; \
+	done
+
 # Cells of the top by stage and purpose, counted from each stage's database
 census-top: $(TOP_BUILD)/block_eco.odb
 	@rm -f $(TOP_BUILD)/reports/cell_census.txt
@@ -286,7 +300,7 @@ image-spares: $(SLICE_BUILD)/place.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/final
 	  --lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef --lef $(SLICE_BUILD)/abstract/psb_slice.lef \
 	  --mark 'spare_*=red' --mark 'u_ingress.u_table.*=blue' --map $(TOP_BUILD)/final/psb_top_spares.txt \
 	  --scale 4 --out $(TOP_BUILD)/psb_top_placed_spares.png
-.PHONY: image-spares views-slice-base
+.PHONY: image-spares views-slice-base clock-trials
 
 # Targets by level
 synth-slice: $(SLICE_BUILD)/synth/psb_slice.v
