@@ -3,7 +3,8 @@
 Usage: python3 scripts/signoff_excerpt.py REPORT_JSON OUTPUT RUN_LABEL
 
 Writes the verdict, the figures, each check's status, every item that failed and
-the first items of the timing, clock, drop, routing and deck checks. The output
+the first items of the timing, clock, drop, routing and deck checks. Where the lock
+check had nothing to compare, its note is said in other words. The output
 says that it is generated, from which report and for which run.
 """
 
@@ -48,7 +49,10 @@ def main():
             for item in items[:SHOWN_ITEMS]:
                 if item.get("status") == "pass":
                     lines.append(f"        pass {item.get('name')}: {item.get('text')}")
-        for note in check.get("notes", []):
+        notes = check.get("notes", [])
+        if name == "lock" and check["status"] == "n/a":
+            notes = ["no copy of the locked files stood beside the checkout, so nothing was compared (the run's own note, which names their folder, is left out)"]
+        for note in notes:
             lines.append(f"        note: {note}")
     with open(output, "w") as file:
         file.write("\n".join(lines) + "\n")
