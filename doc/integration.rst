@@ -16,9 +16,9 @@ Figures marked (estimate) rest on the slice's abstract or on the SRAMs'
 typical-only models. That covers every timing figure of a path through an SRAM
 or through the slice's timing view, every clock arrival that includes an SRAM
 clock pin, and every power and IR figure, which rest on the stated SRAM power.
-Each measured figure names the run that made it. The layout of runs/017 is the
-last one measured: the mended slice, and the top laid out and closed against
-release 1.2's slice and repaired against the mended one. Figures of
+Each measured figure names the run that made it. The layout of runs/018 is the
+last one measured: the mended slice with its clock repair, and the top laid out
+and closed against release 1.2's slice and repaired against the repaired one. Figures of
 the outline and pins, which it did not change, still name runs/009 or
 runs/012.
 
@@ -132,7 +132,7 @@ the cluster delivers the clock to the neighbouring cores and to the mesh router
 600 ps after the moment at which it reaches this pin at SS, the cluster's
 balance point, and its own sinks are placed there. At FF it assumes
 600 ps x L(FF) / L(SS), the block's own ratio of fast to slow mean insertion
-(360.9 ps on runs/017), until you state the cluster's fast figure. Skew is
+(362.8 ps on runs/018), until you state the cluster's fast figure. Skew is
 counted across both levels, from the earliest to the latest sink of the block.
 Each sink counts at its mean arrival, midway between its early and late
 arrival.
@@ -143,34 +143,34 @@ arrival.
 
    * - Insertion from the ``core_clk`` pin
      - Plan at SS
-     - runs/017 at SS
-     - runs/017 at FF
+     - runs/018 at SS
+     - runs/018 at FF
    * - every flop and SRAM clock pin
      - 500 to 600 ps
-     - 532.3 to 598.4 ps
-     - 315.3 to 368.6 ps
+     - 532.3 to 588.9 ps
+     - 315.3 to 365.7 ps
    * - mean of all sinks
      - about 565 ps
-     - 570.9 ps
-     - 343.4 ps
+     - 565.8 ps
+     - 342.1 ps
    * - registers on ``core_clk`` port paths
      - 550 to 600 ps
-     - 552.1 to 591.3 ps
-     - 325.4 to 360.1 ps
+     - 552.1 to 586.5 ps
+     - 325.4 to 359.6 ps
    * - skew across both levels
      - at most 100 ps
-     - 66.1 ps
-     - 53.3 ps
+     - 56.6 ps
+     - 50.4 ps
    * - latest late arrival, 5% derate on the whole clock path
      - not a bar
-     - 639.8 ps
-     - 393.8 ps
+     - 630.9 ps
+     - 390.6 ps
 
 The trunk between the pin and the first branch carries 13 clock buffers, and
 ``ring_clk`` has a trunk of its own that brings its registers to the same mean,
 because the tester drives both clocks in step in shift. Each slice's clock pin
-arrives at 367.6 to 371.0 ps at SS (runs/017), so that its load port and scan
-registers stand over 550 ps and its latest sink, 227 ps behind the pin, under
+arrives at 367.6 to 371.0 ps at SS (runs/018), so that its load port and scan
+registers stand over 550 ps and its latest sink, 218 ps behind the pin, under
 600 ps.
 After routing, the leaves of the top's own port registers that stood under
 550 ps were raised to it, and the latest leaves were brought under 590 ps. The
@@ -180,7 +180,7 @@ registers capture such paths (Glasgow-PSB specification, Clock plan); on
 runs/017 it found no path near the margin and moved nothing. A later change to
 the clock must keep the arrivals that these stages set. The derate is not held to the 600 ps cap: the ports' timing against the
 cluster's clock, with on-chip variation on the whole clock path, carries it,
-and passes at SS and FF (runs/017).
+and passes at SS and FF (runs/018).
 
 The clock report (``make own-clock``, in ``build/own/clock_report.txt``) is part
 of the hand-off. It gives these figures at SS and FF, each port interface's
@@ -299,9 +299,10 @@ launch earlier than the one it can make, at either corner.
 
 A cluster register that captures an output is clocked at E, which stands D
 after the block's mean, so an output needs D more hold against the cluster than
-against the mean, and no term of the derivation eases it. The closing stage therefore asks the ``core_clk`` outputs
-for 30 ps more hold than the sign-off does. Against the cluster's clock the
-outputs hold by +8.5 ps at FF on runs/017 (``cons1_ld_data[48]``). The ``ring_*`` inputs keep 0 ps, because the register ring's
+against the mean, and no term of the derivation eases it. The closing stage and
+the block repair stage therefore ask the ``core_clk`` outputs for 30 ps more hold
+than the sign-off does. Against the cluster's clock the outputs hold by +10.3 ps
+at FF on runs/018 (``cons2_ld_data[75]``). The ``ring_*`` inputs keep 0 ps, because the register ring's
 balance point is not stated, and ``scan_in`` and ``scan_en`` keep 0 ps, because
 the tester launches them.
 
@@ -312,15 +313,15 @@ a bound of 1.0 ns from the pin to its two-flop synchronizers, with the clock
 latency left out and no hold check. In ``shift`` the tester drives them in step
 with its clock, with 4.0 ns of input delay.
 
-On runs/017 flat timing against the mean meets setup and hold in both modes at
-SS and FF (``func`` at SS: setup +7.0 ps, hold +25.8 ps; at FF hold +12.0 ps;
-estimate). Against the cluster's clock, with D at 29.1 ps at SS and 17.5 ps at
-FF, every check passes at SS and FF. Input setup at SS is +19.0 ps, from
+On runs/018 flat timing against the mean meets setup and hold in both modes at
+SS and FF (``func`` at SS: setup +6.2 ps, hold +23.2 ps; at FF hold +11.2 ps;
+estimate). Against the cluster's clock, with D at 34.2 ps at SS and 20.7 ps at
+FF, every check passes at SS and FF. Input setup at SS is +13.2 ps, from
 ``scan_en`` into a slice's scan enables, and output hold at FF, the worst,
-+8.5 ps. ``scan_en``
++10.3 ps. ``scan_en``
 reached slice 3's scan enables 4.7 ps late on runs/010; the top's closing stage
 reads its budget 60 ps later and closes that route against the cluster's clock.
-Output hold is +34.8 ps at SS and +8.5 ps at FF on runs/017 (estimate).
+Output hold is +27.1 ps at SS and +10.3 ps at FF on runs/018 (estimate).
 
 Every timing figure in these notes is without crosstalk. The router's and the
 timing repair's buffers against crosstalk are turned off in every layout stage,
@@ -425,24 +426,27 @@ it at SS. The other corners are measured figures, not stated ones.
      - In its four places, mean (estimate)
    * - SS
      - 196 ps
-     - 214.3 ps (runs/009)
-     - 199.2 to 199.5 ps (runs/009)
+     - 213.9 ps
+     - 195.8 to 199.1 ps
    * - TT
      - not stated
-     - 153.9 ps (runs/007)
-     - 146.3 to 147.6 ps (runs/007)
+     - 157.9 ps
+     - 148.2 to 150.2 ps
    * - FF
      - not stated
-     - 126.0 ps (runs/009)
-     - 121.2 to 121.5 ps (runs/009)
+     - 127.7 ps
+     - 122.1 to 123.7 ps
 
 The slice alone is timed with the ``BUFx4_ASAP7_75t_L`` driver of its own
-constraints on ``core_clk``, which adds about 15 ps at SS that a placed slice,
+constraints on ``core_clk``, which adds 15 to 18 ps at SS that a placed slice,
 driven by the top's tree, does not see. The stated figure is therefore the one measured
-in the four places. The SS and FF figures were measured by the clock report on the layout of
-runs/009, the TT figures on that of runs/007, with the slice's sign-off
+in the four places. The figures were measured by the clock report on the layout of
+runs/018, at TT with ``CORNERS="SS TT FF"``, with the slice's sign-off
 parasitics as described under `Clock`_. Each placed copy must come within 25 ps of the stated figure at SS,
-and within 25 ps of the slice alone at the other corners. The slice's timing
+and within 25 ps of the slice alone at the other corners. The slice's tree has
+its root buffer in SLVT (``BUFx12f_ASAP7_75t_SL``), and its earliest leaves
+carry a leaf buffer in front, both set by the clock repair stage that the flow
+runs on every routed slice (``flow/clock_eco.tcl``). The slice's timing
 view at each corner carries the insertion as ``core_clk``'s
 ``min_clock_tree_path`` and ``max_clock_tree_path``, at nominal delay without
 the 5% derate.

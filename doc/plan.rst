@@ -612,6 +612,17 @@ the slices really deliver. Measured on the slice of runs/007 that is 196 ps
 (194.6 to 196.9 ps in its four places). The top's tree balances its own flops and descriptor SRAMs
 to the slices' sinks.
 
+The slice's tree is repaired on the routed slice by its clock repair stage
+(``flow/clock_eco.tcl``). The tree builder stands the root buffer at the middle
+of the sinks, 86 um from the pin on the mended slice, and the root's stage, with
+13 loads, is the tree's longest. The root takes its SLVT twin, which has the LVT
+cell's outline and pins, so no wire changes; each leaf whose registers then
+arrive more than 8 ps before the mean of the slice's registers gets a
+``BUFx4_ASAP7_75t_L`` in front of it. The leaves on the root's own net are the
+earliest, and raising them keeps the slice's port registers in the top's window
+of 550 to 600 ps. On runs/018 the slice alone stands at 213.9 ps and in its four
+places at 195.8 to 199.1 ps.
+
 The cluster balances the cores and the mesh router to 600 ps, so the block's
 own sinks are placed at that balance point, not merely under it. At SS they
 stand in these windows, each sink counted at its mean arrival from the

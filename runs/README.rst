@@ -435,6 +435,29 @@ its count of placed cells.
      - 0
      - 55,678
      - 9,375
+   * - 018
+     - c3b30a2
+     - slice, clock repair stage, release run
+     - whole sign-off with ``--release``, SIGNOFF PASS
+     - +106.4
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 41,839
+     - 7,178
+   * - 018
+     - c3b30a2
+     - top repaired against the repaired slice, output hold margin in the
+       block repair stage, release run
+     - whole sign-off with ``--release``, SIGNOFF PASS
+     - +17.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 55,688
+     - 9,376
 
 Records
 =======
@@ -483,3 +506,6 @@ Records
   slice's pins from a list, the top laid out and closed against release 1.2's
   slice and repaired against the mended one, and the record runs of both
   levels.
+- `018 <018-slice-clock-repair.rst>`_: the slice's clock repair stage on the
+  routed slice, the trials of its tree, the output hold margin in the top's
+  block repair stage, and the release run of that layout.
